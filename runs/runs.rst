@@ -112,3 +112,18 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - TopMetal1 tracks at 3.28 um, scan return nets renamed; 8 threads
      - placement +0.087 ns; tree -0.027 ns, hold met; global route overflow 1,646, setup -1.125 ns; detailed route 642 markers after 13 rounds, 487 after 17, 860 after 18; not converged when recorded
      - trk_top_6_routing_room
+   * - trk_top
+     - global route 4 (router only)
+     - run 7's clock-tree database, TopMetal1 without layer adjustment
+     - overflow 582 (1,646 with the adjustment); TopMetal1 resources 308,603 instead of 172,297
+     - trk_top_7_toplayer_capacity
+   * - trk_top
+     - placement 9
+     - column channel closed to cells by hard blockages
+     - placement failed: repeaters over the partitions with no legal row in reach (DPL-0036)
+     - trk_top_7_toplayer_capacity
+   * - trk_top
+     - placement 10 to global route 5
+     - TopMetal1 without layer adjustment, from synthesis; 4 threads
+     - placement +0.087 ns; tree -0.027 ns, hold met; global route overflow 645, setup -1.103 ns, hold -0.464 ns before repair
+     - trk_top_7_toplayer_capacity

@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common/floorplan_utils.tcl
 source $::env(FLOW_DIR)/trk_top/clock.tcl
 set ::flow_sdc 1
 open_stage 4_place
+set legal_reach {2500 300}
 estimate_parasitics -placement
 
 # partition insertion delay as the slow view gives it, fastest and slowest edge
@@ -111,7 +112,7 @@ foreach iterm $sram_clocks {
 }
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 
 # Port budgets count from the mean clock arrival, which exists only once the tree does.
 set ::clock_tree_built 1
@@ -164,7 +165,7 @@ if {[llength $names]} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
 }
 repair_timing -hold -hold_margin 0.03
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 
 estimate_parasitics -placement

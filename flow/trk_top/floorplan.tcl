@@ -130,8 +130,15 @@ foreach inst [concat $partitions [instances_of $state_master] [instances_of $que
     [expr {min($core_right, $right + $halo)}] [expr {min($core_top, $top + $halo)}]]
 }
 
+# The column channel beside the partitions: wires only (column_cells 0), where its crossing with
+# the row channel keeps its rows, or repeaters up to a density of 20%.
 set column_left [expr {$west_x + $band_width}]
-create_blockage -region [list $column_left $south_y $east_x $core_top] -max_density $channel_density
+if {!$column_cells} {
+  create_blockage -region [list $column_left $south_y $east_x [expr {$south_y + $band_height}]]
+  create_blockage -region [list $column_left $north_y $east_x $core_top]
+} else {
+  create_blockage -region [list $column_left $south_y $east_x $core_top] -max_density 20
+}
 
 # pins
 lassign [die_box] die_left die_bottom die_right die_top

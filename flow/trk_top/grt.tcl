@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/floorplan_utils.tcl
 set ::flow_sdc 1
 set ::clock_tree_built 1
 open_stage 5_cts
+set legal_reach {2500 300}
 set_propagated_clock [all_clocks]
 
 # The partition's abstract carries no antenna areas, so a diode goes beside each of its inputs and
@@ -44,29 +45,53 @@ foreach name [instances_of trk_band] {
 }
 utl::info FLW 70 "$diodes antenna diodes at the partitions' edges"
 global_connect
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 
 foreach {layers adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-# About a thousand overflowing gcells stay in the column channel between the south partitions,
-# where the far partitions' buses come down. Five rip-up rounds leave as many as thirty and the
-# router's slower rounds after them, so global routing stops there and detailed routing takes the
-# rest, within a bound.
+# Overflow left after five rip-up rounds goes to detailed routing, within a bound; more rounds and
+# the router's slower phases after them took half an hour for little gain on an earlier floorplan.
+proc route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set overflow 0
+  set handle [open $report]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+  return $overflow
+}
+proc check_overflow {report} {
+  set overflow [route_overflow $report]
+  utl::info FLW 72 "global route overflow $overflow"
+  if {$overflow > 2000} {
+    utl::error FLW 73 "global route overflow $overflow exceeds 2000"
+  }
+}
+file delete -force $build/reports/6_grt_congestion.rpt
 global_route -congestion_report_file $build/reports/6_grt_congestion.rpt -congestion_iterations 5 \
   -allow_congestion -verbose
-set overflow 0
-set report [open $build/reports/6_grt_congestion.rpt]
-foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
-  incr overflow $count
-}
-close $report
-set max_global_overflow 2000
-utl::info FLW 72 "global route overflow $overflow"
-if {$overflow > $max_global_overflow} {
-  utl::error FLW 73 "global route overflow $overflow exceeds $max_global_overflow"
-}
+check_overflow $build/reports/6_grt_congestion.rpt
+
+# Repair with the global route's wires: the tree's real wires give hold misses that the placement
+# estimate did not show, on scan paths between neighbouring registers. scan_en is held constant in
+# both sign-off modes (see the tree stage). The changed nets are routed again.
+set_false_path -from [get_ports scan_en]
+estimate_parasitics -global_routing
+report_stage_timing 6_grt_before_repair
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_buffering
+detailed_placement -max_displacement $legal_reach
+check_placement -verbose
+file delete -force $build/reports/6_grt_incremental_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/6_grt_incremental_congestion.rpt \
+  -allow_congestion
+check_overflow $build/reports/6_grt_incremental_congestion.rpt
 
 # Antenna repair waits for detailed routing: with congestion left, the global router's reroute
 # around each new diode stalls.

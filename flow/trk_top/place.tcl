@@ -4,6 +4,10 @@ source $::env(FLOW_DIR)/common/init.tcl
 set ::flow_sdc 1
 open_stage 3_gplace
 
+# Repair puts repeaters on a long wire's straight line, which may cross a partition; the nearest
+# rows lie up to 400 um away across it, and 1,000 um along the row channel.
+set legal_reach {2500 300}
+
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -15,7 +19,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 
 # Buffers stacked in series within a few microns, each driving nothing but the next. Repeaters
 # along a long wire stand further apart and are kept.
@@ -61,13 +65,13 @@ if {[llength $chained]} {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 
 # Legalizing the dense estimator moves its new buffers by tens of microns, so a sizing pass
 # mends what that cost.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffering
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose
 

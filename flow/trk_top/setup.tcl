@@ -21,8 +21,10 @@ set die_aspect_max 2.1
 set macro_halo 30
 set partition_halo 5
 
-# The column channel keeps room for repeaters: global placement may fill it to this density only.
-set channel_density 20
+# The column channel keeps room for repeaters: global placement may fill it to a fifth only
+# (column_cells 1). Closing it to cells (column_cells 0) left repair's repeaters on the long wires
+# over the partitions with no legal row in reach (DPL-0036).
+set column_cells 1
 
 # Link registers sit in the rows right outside each partition's halo, under their own pins.
 set link_rows 5
@@ -37,7 +39,10 @@ set global_route_layers Metal2-TopMetal1
 set lifted_obstruction_layer Metal5
 
 # Global routing keeps more of Metal2 and Metal3 free, where the detailed router slows down most.
-set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+# TopMetal1 keeps all of its tracks: a gcell holds only two or three of them, and the router rounds
+# the derated capacity down, so 0.15 took 45% of the layer (172,297 of 308,603 resources), most of
+# it over the south partitions, where the far partitions' buses have no other vertical layer.
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15 TopMetal1 0}
 
 # timing
 set sdc_func $::env(FLOW_DIR)/trk_top/func.sdc

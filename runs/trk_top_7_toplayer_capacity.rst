@@ -1,0 +1,67 @@
+trk_top global route: TopMetal1 capacity and repair at global route
+===================================================================
+
+After run 7 (trk_top_6_routing_room) the overflow stayed in the column
+channel between the south partitions, although the global router reported
+TopMetal1 at 16% of its resources. The gcells are 7.2 um wide, so a gcell
+holds two or three TopMetal1 tracks at the 3.28 um pitch. The router derates
+each gcell's capacity by the layer adjustment and rounds down, so the
+adjustment of 0.15 turned two tracks into one and three into two: TopMetal1
+kept 172,297 of 308,603 resources. Over the south partitions TopMetal1 is the
+only vertical layer that the far partitions' buses can use, and a count of
+the routing guides across y = 800 um gave about 13 TopMetal1 wires per 100 um
+of partition, against about 26 free tracks between the partition's own
+straps.
+
+TopMetal1 now has no adjustment; Metal4 and Metal5 keep 0.15. The detailed
+router works on the real tracks, which the top makes at the layer's width
+plus spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (global route, five rip-up rounds)
+     - TopMetal1 resources
+     - Overflow
+   * - run 7 as routed (TopMetal1 adjustment 0.15)
+     - 172,297
+     - 1,646
+   * - router-only trial on run 7's clock-tree database, TopMetal1 adjustment 0
+     - 308,603
+     - 582
+   * - run 8, placed and clocked again from synthesis, 4 threads
+     - 308,603
+     - 645
+
+Run 8's synthesized netlist is byte-identical to run 7's, so run 7 already
+had the RTL of commit 54a6b83, and placement (+0.087 ns) and the tree
+(-0.027 ns, hold +0.039 / +0.026 ns) came out the same. At global route run 8
+read setup -1.103 ns (TNS -127.3 ns) and hold -0.464 ns (slow) / -0.283 ns
+(fast), before any repair at that stage.
+
+The remaining overflow lies at x 1,800 to 2,200 um and y 400 to 700 um, the
+lower half of the column channel: 344 of its 550 entries are horizontal
+segments over a partition, where no horizontal layer is open, and 177 name
+clock nets of the dump receivers and 189 the far dump links. Cells in the
+column channel at run 7's clock tree: about 290 (8,462 um2), among them 88
+wire repeaters, 66 clock buffers, 62 dump-receiver cells and 23 hold buffers.
+
+Column channel closed to cells
+------------------------------
+
+A variant closed the column channel to cells with hard blockages (except
+where it crosses the row channel). Placement failed: repair put wire
+repeaters on the straight line of the far partitions' links, over the
+partitions, and the detailed placer found no legal row within reach for some
+of them (DPL-0036), also with a reach of 2,500 sites and 300 rows. The
+channel stays open to a fifth of its area in global placement, as before, and
+the setting ``column_cells`` in the top's setup keeps the variant.
+
+Repair at global route
+----------------------
+
+The global-route stage now repairs with the global route's parasitics: hold
+(margin 30 ps), then sizing-only setup repair, legalization, and an
+incremental global route of the changed nets, whose overflow is bounded like
+the first one. ``scan_en`` is false there as in the tree stage, because both
+sign-off modes hold it constant.
