@@ -127,3 +127,13 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - TopMetal1 without layer adjustment, from synthesis; 4 threads
      - placement +0.087 ns; tree -0.027 ns, hold met; global route overflow 645, setup -1.103 ns, hold -0.464 ns before repair
      - trk_top_7_toplayer_capacity
+   * - trk_top
+     - global route 6 (run 11)
+     - repair at global route: hold, then sizing, legalization and a second full global route
+     - before repair overflow 645, setup -1.020 ns, hold -0.464 / -0.283 ns; after: setup -0.714 ns (TNS -4.36), hold -0.137 / -0.129 ns, overflow 1,426
+     - trk_top_7_toplayer_capacity
+   * - trk_top
+     - route 3
+     - detailed route of run 10's global route (overflow 645), 10 threads
+     - 11,840, 3,032, 1,247, 1,138, 1,098 markers after rounds 1 to 5, nearly all TopMetal1 shorts at the column channel's lower half
+     - trk_top_7_toplayer_capacity

@@ -65,3 +65,47 @@ The global-route stage now repairs with the global route's parasitics: hold
 incremental global route of the changed nets, whose overflow is bounded like
 the first one. ``scan_en`` is false there as in the tree stage, because both
 sign-off modes hold it constant.
+
+Run 11 (the global-route stage rerun on run 10's tree, 12 threads) gave:
+
+- first global route: overflow 645; setup -1.020 ns (TNS -92.7 ns) and hold
+  -0.464 ns (slow) / -0.283 ns (fast), with ``scan_en`` false;
+- repair inside an incremental global route stopped during hold repair with
+  GRT-0232 (routing congestion too high), since the router's incremental
+  update does not accept the overflow that is left. The stage now repairs
+  without it and routes the repaired placement again in full;
+- hold repair: 375 endpoints, 7 hold buffers, and setup repair by sizing
+  (217 cells up, 43 buffers removed) reached setup -0.730 ns in the
+  repair's own estimate;
+- after the second global route: setup -0.714 ns (TNS -4.36 ns), hold
+  -0.137 ns (slow) / -0.129 ns (fast), but overflow 1,426 instead of 645.
+  The cause of the higher overflow of the second route in one session is not
+  found yet.
+
+The worst setup paths at global route before repair run from
+``u_estimator.channel`` to ``u_handover.word_sample`` (-1.02 ns) and from
+``g_dump[0].u_dump_rx.record_valid`` to the satellite-state SRAM's inputs
+(-0.98 ns).
+
+Detailed route of run 10 (no repair at global route)
+----------------------------------------------------
+
+Run 10's global route (overflow 645) went to detailed routing at 10 threads
+in the second build folder. Markers after each round: 11,840, 3,032, then
+1,247, 1,138 and 1,098 after the fifth. At the fifth round 1,089 of the 1,098
+markers are TopMetal1 shorts and spacing, all at x 1,800 to 2,200 um and
+y 200 to 1,000 um, between the far partitions' dump links and other top nets.
+The overflow that the global router leaves there is mostly horizontal over
+the partitions' inner corners, where only TopMetal1, a vertical layer, is
+open, so the detailed router puts wrong-way TopMetal1 jogs there.
+
+The far partitions' buses still converge on the middle of the strip, where
+the dump receivers sit beside the estimator. The plan's floorplan has the
+buses reach the strip in the order of the partitions (band 1, band 3,
+band 2, band 4), so that band 3's and band 2's buses come straight down over
+the inner halves of bands 1 and 4. Placing each dump receiver under its
+partition's pins in the strip is the next change to judge at global route.
+
+Each global route here also repeats its rip-up rounds after every clock net
+whose non-default rule the router drops for congestion (GRT-0273), which
+makes the first route of the stage take several minutes.

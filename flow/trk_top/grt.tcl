@@ -79,19 +79,19 @@ check_overflow $build/reports/6_grt_congestion.rpt
 
 # Repair with the global route's wires: the tree's real wires give hold misses that the placement
 # estimate did not show, on scan paths between neighbouring registers. scan_en is held constant in
-# both sign-off modes (see the tree stage). The changed nets are routed again.
+# both sign-off modes (see the tree stage). The incremental router stops on the overflow left
+# (GRT-0232), so the repaired placement is routed again in full.
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
 report_stage_timing 6_grt_before_repair
-global_route -start_incremental
 repair_timing -hold -hold_margin 0.03
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_buffering
 detailed_placement -max_displacement $legal_reach
 check_placement -verbose
-file delete -force $build/reports/6_grt_incremental_congestion.rpt
-global_route -end_incremental -congestion_report_file $build/reports/6_grt_incremental_congestion.rpt \
+file delete -force $build/reports/6_grt_repaired_congestion.rpt
+global_route -congestion_report_file $build/reports/6_grt_repaired_congestion.rpt -congestion_iterations 5 \
   -allow_congestion
-check_overflow $build/reports/6_grt_incremental_congestion.rpt
+check_overflow $build/reports/6_grt_repaired_congestion.rpt
 
 # Antenna repair waits for detailed routing: with congestion left, the global router's reroute
 # around each new diode stalls.
