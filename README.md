@@ -31,9 +31,9 @@ has been run.
 | Partition utilization | 54% | 54.06% routed, core 1,950 x 756 um | partition sign-off run |
 | Partition placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.169 ns, TNS 0 | runs/trk_band_5_final.rst |
 | Partition routed timing (sign-off, every mode and corner) | no negative slack | setup +0.545 ns, hold +0.043 ns; clock skew 0.315 ns | `signoff run signoff/trk_band.toml`; runs/trk_band_5_final.rst |
-| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.087 ns placed, -0.027 ns after the clock tree, hold met at both corners | top run 7 at commit 674b67e; runs/trk_top_6_routing_room.rst |
-| Top global route | no overflow | 1,646 overflowing gcells handed to detailed routing (bound 2,000), in the column channel between the south partitions; setup -1.125 ns at global route | top run 7; runs/trk_top_6_routing_room.rst |
-| Top detailed route | no markers | not converged: 487 markers after 17 rounds, 860 after 18; first run at the kit's TopMetal1 pitch had 3,643 after 10 | top runs 6 and 7; runs/trk_top_6_routing_room.rst |
+| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.087 ns placed, -0.027 ns after the clock tree, hold met at both corners | top runs 7 and 10 (same netlist); runs/trk_top_6_routing_room.rst, runs/trk_top_7_toplayer_capacity.rst |
+| Top global route | no overflow | 645 overflowing gcells (bound 2,000) with TopMetal1 at its full capacity, in the lower column channel; after repair at global route setup -0.714 ns, hold -0.137 ns, but overflow 1,426 | top runs 10 and 11; runs/trk_top_7_toplayer_capacity.rst |
+| Top detailed route | no markers | not converged: run 10's route had 1,098 markers after 5 rounds, nearly all TopMetal1 shorts at the column channel's lower half; run 7 had 487 after 17 rounds | top route 3; runs/trk_top_7_toplayer_capacity.rst |
 | Flat timing, both levels | no negative slack | partition alone: setup +0.579 ns, hold +0.043 ns (every mode and corner); top not run, no routed top | `make flat-timing` |
 | Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top not run | partition sign-off run |
 | DRC and LVS | clean | partition clean (0 markers); top not run | partition sign-off run |
@@ -73,15 +73,21 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads.
 
 ## Open items
 
-- The top's detailed routing has not converged: 487 markers remained after
-  17 rounds and 860 after the eighteenth, in the column channel between the
-  south partitions, where the far partitions' buses come down. Global routing leaves 1,646 overflowing gcells
-  there (runs/trk_top_6_routing_room.rst).
-- The top misses setup at global route by 1.1 to 1.6 ns on carry chains in the
-  RTL. The two worst (the ingress's last sample and the rate fold) are changed
-  in the RTL since that run and not yet through a layout. Hold at global route
-  misses by up to 0.49 ns on scan paths between the dump receivers, whose clock
-  arrivals spread by about 1.2 ns at the slow corner.
+- The top's detailed routing has not converged. With TopMetal1 at its full
+  capacity, global routing leaves 645 overflowing gcells (1,646 before), but
+  the detailed route still ends its rounds with about 1,100 TopMetal1 shorts
+  in the lower half of the column channel, where the far partitions' buses
+  converge on the dump receivers in the middle of the strip
+  (runs/trk_top_7_toplayer_capacity.rst). Placing each dump receiver under
+  its partition's pins, as the plan's floorplan orders the buses, is the next
+  change.
+- The top misses setup at global route by 1.02 ns before repair and 0.714 ns
+  after it, on the handover's word sample (from the estimator's channel) and
+  on the satellite-state SRAM's inputs (from the dump receivers). Runs 7 and
+  10 already carried the RTL change of the ingress's last sample and the rate
+  fold: their netlists are identical. Hold at global route misses by 0.464 ns
+  before repair and 0.137 ns after it, on scan paths between the dump
+  receivers, whose clock arrivals spread by about 1.2 ns at the slow corner.
 - The top has no GDS, sign-off run, hand-off views, flat timing or
   electromigration figure yet. `make handoff` and `make signoff` are written
   but have not run to the end, because they need the routed top.
