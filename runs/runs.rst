@@ -135,5 +135,5 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
    * - trk_top
      - route 3
      - detailed route of run 10's global route (overflow 645), 10 threads
-     - 11,840, 3,032, 1,247, 1,138, 1,098 markers after rounds 1 to 5, nearly all TopMetal1 shorts at the column channel's lower half
+     - 11,840 markers after round 0, 1,098 after round 5, 946 after round 10 (stopped), nearly all TopMetal1 shorts at the column channel's lower half
      - trk_top_7_toplayer_capacity

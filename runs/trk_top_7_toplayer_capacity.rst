@@ -91,8 +91,9 @@ Detailed route of run 10 (no repair at global route)
 ----------------------------------------------------
 
 Run 10's global route (overflow 645) went to detailed routing at 10 threads
-in the second build folder. Markers after each round: 11,840, 3,032, then
-1,247, 1,138 and 1,098 after the fifth. At the fifth round 1,089 of the 1,098
+in the second build folder. Markers after rounds 0 to 10: 11,840, 3,032,
+3,074, 1,247, 1,138, 1,098, 1,083, 1,073, 1,060, 1,058 and 946, about two
+minutes a round; the run was stopped there. At round 5, 1,089 of the 1,098
 markers are TopMetal1 shorts and spacing, all at x 1,800 to 2,200 um and
 y 200 to 1,000 um, between the far partitions' dump links and other top nets.
 The overflow that the global router leaves there is mostly horizontal over

@@ -33,7 +33,7 @@ has been run.
 | Partition routed timing (sign-off, every mode and corner) | no negative slack | setup +0.545 ns, hold +0.043 ns; clock skew 0.315 ns | `signoff run signoff/trk_band.toml`; runs/trk_band_5_final.rst |
 | Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.087 ns placed, -0.027 ns after the clock tree, hold met at both corners | top runs 7 and 10 (same netlist); runs/trk_top_6_routing_room.rst, runs/trk_top_7_toplayer_capacity.rst |
 | Top global route | no overflow | 645 overflowing gcells (bound 2,000) with TopMetal1 at its full capacity, in the lower column channel; after repair at global route setup -0.714 ns, hold -0.137 ns, but overflow 1,426 | top runs 10 and 11; runs/trk_top_7_toplayer_capacity.rst |
-| Top detailed route | no markers | not converged: run 10's route had 1,098 markers after 5 rounds, nearly all TopMetal1 shorts at the column channel's lower half; run 7 had 487 after 17 rounds | top route 3; runs/trk_top_7_toplayer_capacity.rst |
+| Top detailed route | no markers | not converged: run 10's route had 946 markers after 11 rounds (stopped), nearly all TopMetal1 shorts at the column channel's lower half; run 7 had 487 after 17 rounds | top route 3; runs/trk_top_7_toplayer_capacity.rst |
 | Flat timing, both levels | no negative slack | partition alone: setup +0.579 ns, hold +0.043 ns (every mode and corner); top not run, no routed top | `make flat-timing` |
 | Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top not run | partition sign-off run |
 | DRC and LVS | clean | partition clean (0 markers); top not run | partition sign-off run |
@@ -75,7 +75,7 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads.
 
 - The top's detailed routing has not converged. With TopMetal1 at its full
   capacity, global routing leaves 645 overflowing gcells (1,646 before), but
-  the detailed route still ends its rounds with about 1,100 TopMetal1 shorts
+  the detailed route still had 946 markers, nearly all TopMetal1 shorts, after 11 rounds
   in the lower half of the column channel, where the far partitions' buses
   converge on the dump receivers in the middle of the strip
   (runs/trk_top_7_toplayer_capacity.rst). Placing each dump receiver under
