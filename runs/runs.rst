@@ -137,3 +137,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - detailed route of run 10's global route (overflow 645), 10 threads
      - 11,840 markers after round 0, 1,098 after round 5, 946 after round 10 (stopped), nearly all TopMetal1 shorts at the column channel's lower half
      - trk_top_7_toplayer_capacity
+   * - trk_top
+     - placement 11 to 14 (global placement only)
+     - dump receivers in regions of the strip under their partitions' pins; INCLUSIVE and EXCLUSIVE, routability-driven and plain
+     - global placement diverged in all four (GPL-0302 zero free area in the regions, then GPL-0304)
+     - trk_top_7_toplayer_capacity

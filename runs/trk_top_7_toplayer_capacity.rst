@@ -110,3 +110,18 @@ partition's pins in the strip is the next change to judge at global route.
 Each global route here also repeats its rip-up rounds after every clock net
 whose non-default rule the router drops for congestion (GRT-0273), which
 makes the first route of the stage take several minutes.
+
+Where the dump receivers sit
+----------------------------
+
+At run 10's clock tree the flops of all four dump receivers lie between
+x 1,500 and 2,500 um, centred on the column channel; band 3's receiver (the
+far west partition) has 94 of its flops east of x 2,250 um. Two trials tried
+to keep the receivers under their partitions' pins in global placement, with
+a region of the strip for bands 1 and 3 (x 1,000 to 1,960 um) and one for
+bands 2 and 4 (x 2,040 to 3,000 um), as INCLUSIVE regions 346 um tall and as
+EXCLUSIVE regions 116 um tall, each in the routability-driven and the plain
+mode of the global placer. In all four the placer found no free area in the
+regions (GPL-0302, target density set to zero) and diverged at its first
+iteration (GPL-0304). The receivers' place has not been tried another way
+yet, for example by moving them after global placement and legalizing.
