@@ -142,3 +142,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - dump receivers in regions of the strip under their partitions' pins; INCLUSIVE and EXCLUSIVE, routability-driven and plain
      - global placement diverged in all four (GPL-0302 zero free area in the regions, then GPL-0304)
      - trk_top_7_toplayer_capacity
+   * - trk_top
+     - placement 15 to global route 7
+     - dump receivers' flops moved after global placement into the strip under their partitions' pins
+     - tree -0.466 ns; global route overflow 1,436, setup -1.602 ns, hold -0.571 ns before repair; stopped
+     - trk_top_7_toplayer_capacity

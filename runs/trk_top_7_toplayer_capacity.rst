@@ -123,5 +123,10 @@ bands 2 and 4 (x 2,040 to 3,000 um), as INCLUSIVE regions 346 um tall and as
 EXCLUSIVE regions 116 um tall, each in the routability-driven and the plain
 mode of the global placer. In all four the placer found no free area in the
 regions (GPL-0302, target density set to zero) and diverged at its first
-iteration (GPL-0304). The receivers' place has not been tried another way
-yet, for example by moving them after global placement and legalizing.
+iteration (GPL-0304). A fifth trial (run 15) moved the receivers' flops after
+global placement, scaled in x into the same two spans (684 and 687 flops,
+from x 1,599 to 2,445 um and 1,576 to 2,434 um), and left their other cells,
+the legalizer and the repairs to the flow. It was worse: after the tree setup
+-0.466 ns (run 10: -0.027 ns), and at the first global route overflow 1,436
+(run 10: 645), setup -1.602 ns and hold -0.571 ns, with the overflow moved
+up the column channel to y 800 to 1,600 um. The run was stopped there.

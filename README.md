@@ -78,9 +78,10 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads.
   the detailed route still had 946 markers, nearly all TopMetal1 shorts, after 11 rounds
   in the lower half of the column channel, where the far partitions' buses
   converge on the dump receivers in the middle of the strip
-  (runs/trk_top_7_toplayer_capacity.rst). Placing each dump receiver under
-  its partition's pins, as the plan's floorplan orders the buses, is the next
-  change.
+  (runs/trk_top_7_toplayer_capacity.rst). Keeping the dump receivers under
+  their partitions' pins did not serve as tried: regions made the global
+  placer diverge, and moving their flops after global placement raised the
+  overflow to 1,436.
 - The top misses setup at global route by 1.02 ns before repair and 0.714 ns
   after it, on the handover's word sample (from the estimator's channel) and
   on the satellite-state SRAM's inputs (from the dump receivers). Runs 7 and
