@@ -79,8 +79,10 @@ Run 11 (the global-route stage rerun on run 10's tree, 12 threads) gave:
   repair's own estimate;
 - after the second global route: setup -0.714 ns (TNS -4.36 ns), hold
   -0.137 ns (slow) / -0.129 ns (fast), but overflow 1,426 instead of 645.
-  The cause of the higher overflow of the second route in one session is not
-  found yet.
+  Routing twice alone does not explain it: a router-only trial that routed
+  run 10's clock-tree database twice in one session (without the diodes)
+  gave 616 and then 607. The rise comes with the repair's changes or the
+  legalization after them, and its cause is not found yet.
 
 The worst setup paths at global route before repair run from
 ``u_estimator.channel`` to ``u_handover.word_sample`` (-1.02 ns) and from
