@@ -147,3 +147,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - dump receivers' flops moved after global placement into the strip under their partitions' pins
      - tree -0.466 ns; global route overflow 1,436, setup -1.602 ns, hold -0.571 ns before repair; stopped
      - trk_top_7_toplayer_capacity
+   * - trk_top
+     - global route 8 (router only)
+     - run 10's clock-tree database routed twice in one session, no diodes
+     - overflow 616, then 607
+     - trk_top_7_toplayer_capacity
