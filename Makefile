@@ -136,9 +136,9 @@ $(BAND)/abstract/trk_band.lef: $(BAND)/$(ABSTRACT_SOURCE).odb $(STAMPS)/band_abs
 inputs_top_synth = $(TOP_RTL) designs/trk_top.json flow/common/synth.tcl flow/common/platform.tcl flow/trk_top/setup.tcl
 inputs_top_floorplan = $(call session,top) flow/common/floorplan.tcl flow/common/floorplan_utils.tcl flow/trk_top/floorplan.tcl
 inputs_top_gplace = $(call session,top) flow/trk_top/gplace.tcl flow/common/scan.tcl flow/trk_top/scan.tcl
-inputs_top_place = $(call session,top) flow/trk_top/place.tcl
-inputs_top_cts = $(call session,top) flow/trk_top/cts.tcl flow/trk_top/clock.tcl flow/common/floorplan_utils.tcl
-inputs_top_grt = $(call session,top) flow/trk_top/grt.tcl flow/common/floorplan_utils.tcl
+inputs_top_place = $(call session,top) flow/trk_top/place.tcl flow/trk_top/legalize.tcl
+inputs_top_cts = $(call session,top) flow/trk_top/cts.tcl flow/trk_top/clock.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl
+inputs_top_grt = $(call session,top) flow/trk_top/grt.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl
 inputs_top_route = $(call session,top) flow/trk_top/route.tcl
 inputs_top_final = $(call session,top) flow/common/final.tcl
 inputs_top_gds = flow/trk_top/gds.sh

@@ -3,10 +3,10 @@
 
 source $::env(FLOW_DIR)/common/init.tcl
 source $::env(FLOW_DIR)/common/floorplan_utils.tcl
+source $::env(FLOW_DIR)/trk_top/legalize.tcl
 source $::env(FLOW_DIR)/trk_top/clock.tcl
 set ::flow_sdc 1
 open_stage 4_place
-set legal_reach {2500 300}
 estimate_parasitics -placement
 
 # partition insertion delay as the slow view gives it, fastest and slowest edge
@@ -50,10 +50,12 @@ foreach master $srams {
   }
 }
 
+# Clock nets take the default rule. With wider spacing the global router dropped the rule net by net in
+# the column channel (GRT-0273) and restarted its rip-up rounds after each one.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets {*}$insertion_args
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets {*}$insertion_args
 
 # Each SRAM takes the nearest register leaf of the ungated tree from the clk port (through the
 # tree's and the port's buffers) that has a load to spare, and the clock nets are repaired again
@@ -112,7 +114,7 @@ foreach iterm $sram_clocks {
 }
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement -max_displacement $legal_reach
+legalize_top
 
 # Port budgets count from the mean clock arrival, which exists only once the tree does.
 set ::clock_tree_built 1
@@ -165,7 +167,7 @@ if {[llength $names]} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
 }
 repair_timing -hold -hold_margin 0.03
-detailed_placement -max_displacement $legal_reach
+legalize_top
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -2,10 +2,10 @@
 
 source $::env(FLOW_DIR)/common/init.tcl
 source $::env(FLOW_DIR)/common/floorplan_utils.tcl
+source $::env(FLOW_DIR)/trk_top/legalize.tcl
 set ::flow_sdc 1
 set ::clock_tree_built 1
 open_stage 5_cts
-set legal_reach {2500 300}
 set_propagated_clock [all_clocks]
 
 # The partition's abstract carries no antenna areas, so a diode goes beside each of its inputs and
@@ -45,7 +45,7 @@ foreach name [instances_of trk_band] {
 }
 utl::info FLW 70 "$diodes antenna diodes at the partitions' edges"
 global_connect
-detailed_placement -max_displacement $legal_reach
+legalize_top
 check_placement -verbose
 
 foreach {layers adjustment} $global_route_adjustments {
@@ -86,7 +86,7 @@ estimate_parasitics -global_routing
 report_stage_timing 6_grt_before_repair
 repair_timing -hold -hold_margin 0.03
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_buffering
-detailed_placement -max_displacement $legal_reach
+legalize_top
 check_placement -verbose
 file delete -force $build/reports/6_grt_repaired_congestion.rpt
 global_route -congestion_report_file $build/reports/6_grt_repaired_congestion.rpt -congestion_iterations 5 \

@@ -1,16 +1,15 @@
 # trk_top stage 4: port buffers, electrical repair and legal placement, with buffer chains undone
 
 source $::env(FLOW_DIR)/common/init.tcl
+source $::env(FLOW_DIR)/trk_top/legalize.tcl
 set ::flow_sdc 1
 open_stage 3_gplace
 
-# Repair puts repeaters on a long wire's straight line, which may cross a partition; the nearest
-# rows lie up to 400 um away across it, and 1,000 um along the row channel.
-set legal_reach {2500 300}
-
+# A wire from a far partition's link register to the strip runs about 800 um over a near partition,
+# where a repeater has no row. Repair buffers such a wire for slew and load only, not for its length.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length 2000
 
 # The detailed placer takes a partial blockage for a hard one, so the channel's limit goes once
 # global placement has spread the cells.
@@ -19,7 +18,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-detailed_placement -max_displacement $legal_reach
+legalize_top
 
 # Buffers stacked in series within a few microns, each driving nothing but the next. Repeaters
 # along a long wire stand further apart and are kept.
@@ -65,13 +64,13 @@ if {[llength $chained]} {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
-detailed_placement -max_displacement $legal_reach
+legalize_top
 
 # Legalizing the dense estimator moves its new buffers by tens of microns, so a sizing pass
 # mends what that cost.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10 -skip_buffering
-detailed_placement -max_displacement $legal_reach
+legalize_top
 optimize_mirroring
 check_placement -verbose
 

@@ -21,10 +21,10 @@ set die_aspect_max 2.1
 set macro_halo 30
 set partition_halo 5
 
-# The column channel keeps room for repeaters: global placement may fill it to a fifth only
-# (column_cells 1). Closing it to cells (column_cells 0) left repair's repeaters on the long wires
-# over the partitions with no legal row in reach (DPL-0036).
-set column_cells 1
+# The column channel beside the partitions carries the far partitions' buses and takes no cells
+# (column_cells 0). Open to a fifth of its area (column_cells 1), it drew repeaters, clock buffers
+# and dump-receiver cells, whose pins left the channel's tracks short where the buses enter the strip.
+set column_cells 0
 
 # Link registers sit in the rows right outside each partition's halo, under their own pins.
 set link_rows 5
