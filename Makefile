@@ -141,7 +141,7 @@ inputs_top_cts = $(call session,top) flow/trk_top/cts.tcl flow/trk_top/clock.tcl
 inputs_top_grt = $(call session,top) flow/trk_top/grt.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl
 inputs_top_route = $(call session,top) flow/trk_top/route.tcl
 inputs_top_final = $(call session,top) flow/common/final.tcl
-inputs_top_gds = flow/trk_top/gds.sh
+inputs_top_gds = flow/common/gds.py
 
 $(TOP)/1_synth.v: $(STAMPS)/top_synth.sum
 	@test -n "$(TOP_RTL)" || { echo "no RTL list for trk_top (designs/trk_top.json)"; exit 1; }
@@ -174,8 +174,15 @@ $(TOP)/6_final.odb: $(TOP)/6_2_route.odb $(STAMPS)/top_final.sum
 	$(TOP_ENV) $(call run_openroad,$(TOP),6_final,final)
 	cat $(TOP)/reports/6_final_timing.txt
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds $(STAMPS)/top_gds.sum
-	flow/trk_top/gds.sh $(abspath $(TOP)) $(abspath $(BAND)) > $(TOP)/logs/6_gds.log 2>&1
+# The partition comes in as its abstract and its own layout.
+TOP_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(STAMPS)/top_gds.sum
+	klayout -b -r flow/common/gds.py -rd tech_file=$(KIT_VIEWS)/sg13g2.lyt -rd map_file=$(KIT_VIEWS)/sg13g2.map \
+	  -rd lef_files="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(TOP_SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) $(BAND)/abstract/trk_band.lef" \
+	  -rd gds_files="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(TOP_SRAMS:%=$(SRAM_VIEWS)/gds/%.gds) $(BAND)/6_final.gds" \
+	  -rd def_file=$(TOP)/6_final.def -rd top_cell=trk_top -rd out_file=$@ > $(TOP)/logs/6_gds.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/6_gds.log; rm -f $@; exit 1; }
+	tail -1 $(TOP)/logs/6_gds.log
 
 # hand-off views of both levels: layout, abstract, timing views and parasitics by corner, netlist,
 # and each mode's constraints as resolved on the routed block
