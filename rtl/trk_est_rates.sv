@@ -310,7 +310,14 @@ module trk_est_rates
 
   assign tau_wide = 32'(tau);
   assign iono_wide = 32'(iono);
-  assign code_error = tau_wide + (error_iono ? iono_wide : product[43:12]);
+  // Both sums are formed before the select, so that error_iono, with its fanout to 32 bits, is
+  // not at the head of the carry chain into the multiplier's operand.
+  logic signed [31:0] code_error_iono;
+  logic signed [31:0] code_error_product;
+
+  assign code_error_iono = tau_wide + iono_wide;
+  assign code_error_product = tau_wide + product[43:12];
+  assign code_error = error_iono ? code_error_iono : code_error_product;
 
   assign operand_a = ({32{pick_a[A_COMMON_START]}} & common_start) |
                      ({32{pick_a[A_COMMON_NEXT]}} & common_next) |
