@@ -140,6 +140,7 @@ inputs_top_place = $(call session,top) flow/trk_top/place.tcl flow/trk_top/legal
 inputs_top_cts = $(call session,top) flow/trk_top/cts.tcl flow/trk_top/clock.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl
 inputs_top_grt = $(call session,top) flow/trk_top/grt.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl
 inputs_top_route = $(call session,top) flow/trk_top/route.tcl
+inputs_top_route_repair = $(call session,top) flow/trk_top/route_repair.tcl flow/trk_top/legalize.tcl flow/common/floorplan_utils.tcl
 inputs_top_final = $(call session,top) flow/common/final.tcl
 inputs_top_gds = flow/common/gds.py
 
@@ -167,18 +168,23 @@ $(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(STAMPS)/top_grt.sum
 	$(TOP_ENV) $(call run_top_openroad,6_grt,grt)
 	cat $(TOP)/reports/6_grt_timing.txt
 
-$(TOP)/6_2_route.odb: $(TOP)/6_grt.odb $(STAMPS)/top_route.sum
-	$(TOP_ENV) $(call run_top_openroad,6_2_route,route)
+$(TOP)/6_2_detail.odb: $(TOP)/6_grt.odb $(STAMPS)/top_route.sum
+	$(TOP_ENV) $(call run_top_openroad,6_2_detail,route)
+
+$(TOP)/6_2_route.odb: $(TOP)/6_2_detail.odb $(STAMPS)/top_route_repair.sum
+	$(TOP_ENV) $(call run_top_openroad,6_2_route,route_repair)
+	cat $(TOP)/reports/6_3_before_repair_timing.txt
 
 $(TOP)/6_final.odb: $(TOP)/6_2_route.odb $(STAMPS)/top_final.sum
 	$(TOP_ENV) $(call run_openroad,$(TOP),6_final,final)
 	cat $(TOP)/reports/6_final_timing.txt
 
-# The partition comes in as its abstract and its own layout.
+# The partition comes in as its abstract and its own layout. KLayout takes a relative LEF path from
+# the DEF's folder, and a partition that it does not find is mirrored without its width.
 TOP_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(STAMPS)/top_gds.sum
 	klayout -b -r flow/common/gds.py -rd tech_file=$(KIT_VIEWS)/sg13g2.lyt -rd map_file=$(KIT_VIEWS)/sg13g2.map \
-	  -rd lef_files="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(TOP_SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) $(BAND)/abstract/trk_band.lef" \
+	  -rd lef_files="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(TOP_SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) $(abspath $(BAND))/abstract/trk_band.lef" \
 	  -rd gds_files="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(TOP_SRAMS:%=$(SRAM_VIEWS)/gds/%.gds) $(BAND)/6_final.gds" \
 	  -rd def_file=$(TOP)/6_final.def -rd top_cell=trk_top -rd out_file=$@ > $(TOP)/logs/6_gds.log 2>&1 \
 	  || { tail -5 $(TOP)/logs/6_gds.log; rm -f $@; exit 1; }

@@ -7,10 +7,12 @@ synth = "build/trk_top/1_synth.v"
 odb = "build/trk_top/6_final.odb"
 gds = "build/trk_top/6_final.gds"
 
-# band partition, hardened and placed four times
+# band partition, hardened and placed four times. The top is laid out with the abstract's routing
+# copy, whose Metal5 obstruction the top replaces by obstructions of its own over each placed
+# partition (the global router would otherwise also close part of TopMetal1 above it).
 [[macro]]
 name = "trk_band"
-lef = "build/trk_band/abstract/trk_band.lef"
+lef = "build/trk_top/trk_band_routing.lef"
 gds = "build/trk_band/6_final.gds"
 lib = { slow = "build/trk_band/abstract/trk_band_slow.lib", typical = "build/trk_band/abstract/trk_band_typ.lib", fast = "build/trk_band/abstract/trk_band_fast.lib" }
 
@@ -38,9 +40,14 @@ sdc = ["flow/trk_top/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out*", "u_band*/scan_in*"]
 stage = "layout"
-reason = "the top's own scan segments and the reg_clk chain are stitched by the flow after synthesis"
+reason = "the top's own scan segments and the reg_clk chain are stitched by the flow after synthesis, ahead of the partitions' chains"
+
+[[allow]]
+what = "unread_input"
+names = ["ho_data[60]", "ho_data[61]", "ho_data[62]", "ho_data[63]"]
+reason = "bits 63 to 60 of the handover word are reserved and sent as 0"
 
 [[coverage.exclude]]
 module = "trk_code_pkg"

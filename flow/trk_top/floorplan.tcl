@@ -123,6 +123,24 @@ place_macro -macro_name [instances_of $queue_master] -orientation R0 -exact -loc
 
 # keep-outs: rows stay in the channels for repeaters, and the SRAMs get a wider ring
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+
+# Where the state SRAM's halo meets u_band1's, cut_rows left two row segments over the partition's
+# edge, and their Metal1 rails shorted to its obstruction. Any row that reaches into a partition's
+# halo goes.
+set cut 0
+foreach row [[ord::get_db_block] getRows] {
+  lassign [box_in_microns [$row getBBox]] row_left row_bottom row_right row_top
+  foreach name $partitions {
+    lassign [box_in_microns [[[ord::get_db_block] findInst $name] getBBox]] left bottom right top
+    if {$row_right > $left - $partition_halo && $row_left < $right + $partition_halo &&
+        $row_top > $bottom - $partition_halo && $row_bottom < $top + $partition_halo} {
+      odb::dbRow_destroy $row
+      incr cut
+      break
+    }
+  }
+}
+utl::info FLW 45 "$cut rows over a partition's halo removed"
 foreach inst [concat $partitions [instances_of $state_master] [instances_of $queue_master]] {
   set halo [expr {$inst in $partitions ? $partition_halo : $macro_halo}]
   lassign [box_in_microns [[[ord::get_db_block] findInst $inst] getBBox]] left bottom right top

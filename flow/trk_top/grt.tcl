@@ -77,15 +77,18 @@ global_route -congestion_report_file $build/reports/6_grt_congestion.rpt -conges
   -allow_congestion -verbose
 check_overflow $build/reports/6_grt_congestion.rpt
 
-# Repair with the global route's wires: the tree's real wires give hold misses that the placement
-# estimate did not show, on scan paths between neighbouring registers. scan_en is held constant in
-# both sign-off modes (see the tree stage). The incremental router stops on the overflow left
+# Repair with the global route's wires. The router takes some wires from the strip to a far
+# partition's link register through a channel on Metal2 and Metal3, up to twice their straight
+# length, and run 16 left such wires on small gates with 4.9 ns of slew after routing. The tree's
+# real wires also give hold misses on scan paths between neighbouring registers. scan_en is held
+# constant in both sign-off modes (see the tree stage). The incremental router stops on overflow
 # (GRT-0232), so the repaired placement is routed again in full.
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
 report_stage_timing 6_grt_before_repair
-repair_timing -hold -hold_margin 0.03
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 5 -skip_buffering
+repair_design -max_wire_length 2000
+repair_timing -hold -hold_margin 0.08
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 legalize_top
 check_placement -verbose
 file delete -force $build/reports/6_grt_repaired_congestion.rpt

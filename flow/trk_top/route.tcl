@@ -1,4 +1,4 @@
-# trk_top stage 6.2: detailed routing, antenna repair rounds and filler
+# trk_top stage 6.2: detailed routing, antenna repair rounds and filler, then extraction
 
 source $::env(FLOW_DIR)/common/init.tcl
 set ::flow_sdc 1
@@ -27,5 +27,19 @@ while {[check_antennas] && $round < 2} {
 check_antennas -report_file $build/reports/6_2_antennas.txt
 check_placement -verbose
 
-report_stage_area 6_2_route
-save_stage 6_2_route
+report_stage_area 6_2_detail
+save_stage 6_2_detail
+
+# Extraction drops the router's patches, so it follows the save. The slow and fast corners take 12%
+# more and less capacitance, as in the final stage.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/6_2_detail_typ.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set source [open $build/6_2_detail_typ.spef]
+  set text [read $source]
+  close $source
+  set target [open $build/6_2_detail_$corner.spef w]
+  puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+  close $target
+}

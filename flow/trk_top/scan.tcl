@@ -1,40 +1,12 @@
 # Scan chains of the top that turn back at the partitions
 
-# A chain's flops split into an outward and a homeward half by height, each walked in rows: the
-# outward half from the flop nearest scan_in, the homeward half back to the one nearest scan_out.
-# A synchronizer's second stage stays in its first stage's half, right behind it.
+# A chain's flops all follow the partitions' chains, walked in rows back to the flop nearest
+# scan_out. The partitions' scan inputs keep the ports that synthesis gave them, so the equivalence
+# check compares them unchanged; with a segment of top flops ahead of u_band1 they differed.
 proc split_around_partition {chain index stripe sync_pattern} {
-  set block [ord::get_db_block]
-  set seconds [dict create]
-  foreach inst $chain {
-    if {![string match $sync_pattern [$inst getName]]} {
-      continue
-    }
-    foreach iterm [q_loads $inst] {
-      set load [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "D" && [scan_cell $load] && [lsearch -exact $chain $load] >= 0} {
-        dict set seconds $load $inst
-      }
-    }
-  }
-  set ys [lsort -integer [lmap inst $chain {lindex [inst_center $inst] 1}]]
-  set middle [lindex $ys [expr {[llength $ys] / 2}]]
-  set lower {}
-  set upper {}
-  foreach inst $chain {
-    set anchor [expr {[dict exists $seconds $inst] ? [dict get $seconds $inst] : $inst}]
-    if {[lindex [inst_center $anchor] 1] < $middle} {
-      lappend lower $inst
-    } else {
-      lappend upper $inst
-    }
-  }
-  set in_x [port_x "scan_in\[$index\]"]
   set out_x [port_x "scan_out\[$index\]"]
-  set outward [keep_synchronizers_whole [rows_from $lower $stripe $in_x] $sync_pattern]
-  set homeward [lreverse [rows_from $upper $stripe $out_x]]
-  set homeward [keep_synchronizers_whole $homeward $sync_pattern]
-  return [list $outward $homeward]
+  set homeward [lreverse [rows_from $chain $stripe $out_x]]
+  return [list {} [keep_synchronizers_whole $homeward $sync_pattern]]
 }
 
 proc port_x {name} {

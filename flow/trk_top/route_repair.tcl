@@ -1,0 +1,48 @@
+# trk_top stage 6.3: timing repair on the routed database, with the extracted wires
+
+source $::env(FLOW_DIR)/common/init.tcl
+source $::env(FLOW_DIR)/common/floorplan_utils.tcl
+source $::env(FLOW_DIR)/trk_top/legalize.tcl
+set ::flow_sdc 1
+set ::clock_tree_built 1
+open_stage 6_2_detail
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} {
+  utl::error FLW 74 "6_2_detail holds no global routes"
+}
+set_false_path -from [get_ports scan_en]
+
+# The route stage extracted its wires. On a routed design repair takes those parasitics, and a net
+# that it changes gets only the wire load model until the final extraction, so setup repair keeps a
+# margin of 0.1 ns.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_2_detail_$corner.spef
+}
+report_stage_timing 6_3_before_repair
+
+remove_fillers
+global_route -start_incremental
+repair_design -max_wire_length 2000
+repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 0.05
+legalize_top
+global_route -end_incremental -congestion_report_file $build/reports/6_3_repair_congestion.rpt
+report_stage_timing 6_3_repaired_estimate
+
+set route_options [list -output_drc $build/reports/6_3_repair_drc.rpt -verbose 1]
+filler_placement $fill_cells
+global_connect
+detailed_route {*}$route_options
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/6_3_repair_antennas.txt
+check_placement -verbose
+
+report_stage_area 6_3_repair
+save_stage 6_2_route
