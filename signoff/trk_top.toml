@@ -40,9 +40,9 @@ sdc = ["flow/trk_top/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*", "u_band*/scan_in*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the top's own scan segments and the reg_clk chain are stitched by the flow after synthesis, ahead of the partitions' chains"
+reason = "the top's own scan segments and the reg_clk chain are stitched by the flow after synthesis, behind the partitions' chains"
 
 [[allow]]
 what = "unread_input"
