@@ -655,12 +655,11 @@ Scan and clock gating
 
 Every register is a scan flop, and each chain stays in one clock domain, so
 no lockup latch is needed. The partition has four chains. Chain k of the
-top runs through ``u_band1``, ``u_band3``, ``u_band2`` and ``u_band4`` in
-that order, and the top's own ``clk`` flops of that chain are split in two
-halves around them. The first half leads from ``scan_in[k]`` out to
-``u_band1``, and the second half comes back from ``u_band4`` to
-``scan_out[k]``, so both west pins have a flop of the strip near them and the
-functional-mode budget of the scan ports holds. Chain 4 holds the ``reg_clk``
+top runs from ``scan_in[k]`` through ``u_band1``, ``u_band3``, ``u_band2`` and
+``u_band4`` in that order, and the top's own ``clk`` flops of that chain follow
+``u_band4``, walked in rows back to ``scan_out[k]``. The partitions' scan
+inputs therefore keep the connections that synthesis gave them, and the
+equivalence check compares them as they are. Chain 4 holds the ``reg_clk``
 registers. No chain ends on a synchronizer's first stage. Clock gates are integrated cells with a test enable
 (``sg13g2_slgcp_1`` behind ``trk_clock_gate``, with ``scan_en`` on the test
 enable): on the lane datapath while no replay runs, the estimator between

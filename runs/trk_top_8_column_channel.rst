@@ -1,0 +1,127 @@
+trk_top: column channel closed to cells
+=======================================
+
+Run 10's detailed route stalled at about 950 markers, nearly all TopMetal1
+shorts at x 1,850 to 2,100 um and y 400 to 900 um, that is over the inner
+edges of the south partitions and in the column channel between them. The
+nets named in the markers of round 10 were the far dump links
+(``g_dump[2].u_dump_rx.link_data``, 659 times), repair's wire repeaters
+(``netNNNN``, 707) and clock nets (226):
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:g_dump\[2\].u_dump_rx.link_data\[51\] net:net3393
+       bbox = (1901.6200, 397.1800) - (1903.2200, 398.8200) on Layer TopMetal1
+
+The column channel was open to cells up to a fifth of its area, and it held
+about 290 of them: wire repeaters, clock buffers, dump-receiver cells and hold
+buffers. Each of them has its pins on Metal1 in a 40 um wide channel, so its
+wires take the channel's vertical tracks right where the far partitions'
+buses come down. The earlier attempt to close the channel failed in
+legalization (DPL-0036), and the cause is now clear: the detailed placer's
+reach is given in microns, so ``{2500 300}`` allows 300 um (79 rows)
+vertically, less than half of a partition's 779 um height. A repeater that
+repair put in the middle of a partition had no legal row in reach.
+
+Changes (run 16)
+----------------
+
+- The column channel is a hard blockage above the strip (``column_cells 0``);
+  its crossing with the row channel keeps its rows.
+- ``repair_design`` buffers for slew and load only (``-max_wire_length
+  2000``). A wire from a far partition's link register to the strip runs
+  about 800 um over a near partition, where a repeater has no row.
+- Before every legalization, a cell that repair left inside a hard blockage
+  (a partition's halo or the closed channel) moves to the nearer edge of that
+  blockage (``flow/trk_top/legalize.tcl``). The placement stage moved 610
+  cells so, the clock-tree stage 138, the global-route stage 119, and the
+  detailed placer then found a row for every one of them.
+- Clock nets take the default routing rule (``-apply_ndr none``). With the
+  wider rule the global router dropped it net by net (GRT-0273) and restarted
+  its rip-up rounds each time.
+
+Results
+-------
+
+Same netlist as runs 7 and 10 (1_synth.v byte-identical), 8 threads to
+global route, 12 threads for detailed routing; synthesis to global route took
+about 9 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 16
+   * - Placement, slow setup WNS
+     - +0.087 ns
+     - +0.046 ns
+   * - Clock tree, slow setup WNS / hold slow, fast
+     - -0.027 ns / met
+     - -0.081 ns / +0.052, +0.030 ns
+   * - Global route overflow (first / after repair)
+     - 645 / 1,426
+     - 6 / 5
+   * - Setup at global route, before repair
+     - -1.020 ns (TNS -92.7 ns)
+     - -1.136 ns (TNS -106.1 ns)
+   * - Setup and hold at global route, after repair
+     - -0.714 ns; -0.137 / -0.129 ns
+     - -0.698 ns (TNS -5.97 ns); +0.038 / -0.084 ns
+   * - Detailed route markers
+     - 946 after 11 rounds (stopped)
+     - 9,037, 1,611, 1,479, 14, 1, 1, 0 (round 6)
+
+Run 16 held the detailed route at zero markers from round 6, and the two
+antenna rounds that followed ended with none either (108 nets, then 5). It is
+the top's first routed database.
+
+First sign-off run of the routed top
+------------------------------------
+
+A whole ``signoff run`` on run 16's layout (4 jobs) found these faults, each
+fixed in the flow or the configuration for the next run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it printed
+     - Cause and fix
+   * - routing
+     - 2 shorts, VDD and VSS to the obstruction of u_band1 on Metal1 at
+       1456.56 / 400.68 and 404.46 um
+     - ``cut_rows`` left two row segments over the partition's edge where the
+       state SRAM's halo meets u_band1's, and their rails were drawn. Rows
+       that reach into a partition's halo are now removed (3 in run 19).
+   * - electrical, slack
+     - 52 pins over the slew limit, worst 4.898 ns at
+       ``g_aid[2].u_aid_link.aid_data[74]``; setup -1.483 ns on the same path
+     - The global router took wires from the strip to a far link register
+       through the column channel on Metal2 and Metal3, about 1,600 um for a
+       straight 820 um, on an ``a21oi_1``. The global-route stage now runs
+       ``repair_design`` on the global route's parasitics, and a new stage
+       repairs timing on the extracted routed wires.
+   * - lvs
+     - u_band2 and u_band4 not at their places in the GDS
+     - KLayout took the partition's LEF path relative to the DEF's folder, did
+       not find it, and mirrored the east partitions without their width. The
+       path is now absolute.
+   * - equiv
+     - u_band1/scan_in[0] to [3] differ from the synthesized netlist
+     - The flow put a segment of top flops ahead of u_band1. The top's flops
+       now follow the partitions' chains.
+   * - macros
+     - the obstructions on Metal5 differ from the LEF the layout was made with
+     - The configuration now names the routing copy of the abstract.
+   * - structure
+     - ho_data[63:60] unread
+     - Reserved bits of the handover word, now listed with their reason.
+   * - clocks
+     - 155 ps at ``ready$_DFF_PN0_/CLK`` at the typical corner (limit 150 ps)
+     - Not addressed in run 19's flow; judged again on its layout.
+
+Passed on run 16: design, size, placement, grid, antenna, crossings, bench,
+coverage, parasitics, power, corners, constrained, gatesim, exceptions, sdc
+and ir.
