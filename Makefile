@@ -227,6 +227,12 @@ handoff: $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(TOP)/6_final.gds $(
 picture-top: $(TOP)/4_place.odb flow/trk_top/picture.py
 	$(OPENROAD) -python -no_splash flow/trk_top/picture.py --odb $(TOP)/4_place.odb --png runs/trk_top_place.png
 
+# routed top, drawn like the routed partition
+picture-top-route: $(TOP)/6_final.odb
+	PICTURE_ODB=$(TOP)/6_final.odb PICTURE_OUT=$(abspath $(TOP))/reports/picture.png PICTURE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	klayout -b -r flow/common/palette.py -rd source=$(TOP)/reports/picture.png -rd target=runs/trk_top_route.png
+
 # later stages
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, a whole sign-off run of
 # each level, partition first, then the project's own checks on the final layouts.

@@ -458,24 +458,23 @@ def check_scan(report, block, target, settings):
         if start is None:
             report.check(False, f"scan/chain{index}", "no scan_in port")
             continue
-        net = start.getNet()
-        members, ending = [], None
-        while net is not None and len(members) <= len(scan):
-            loads, ends = chain_loads(net, start.getName())
-            if len(loads) != 1:
-                ending = "fork" if loads else ends
-                break
-            inst = loads[0]
-            members.append(inst)
-            net = inst.findITerm("Q").getNet()
+        through = target.get("partitions") and index < 4
+        if through:
+            # scan_in runs straight to u_band1, and the top's segment follows u_band4
+            head, ends = chain_loads(start.getNet(), start.getName())
+            entry = f"u_band1/scan_in[{index}]"
+            report.check(not head and entry in ends, f"scan/chain{index}/partitions",
+                         f"scan_in[{index}] reaches {ends} and {len(head)} flops, expected {entry}")
+            exit_term = block.findInst("u_band4").findITerm(f"scan_out[{index}]")
+            net, origin = exit_term.getNet() if exit_term else None, f"u_band4/scan_out[{index}]"
+        else:
+            net, origin = start.getNet(), start.getName()
+        members, ending = walk_chain(net, origin, len(scan))
         for inst in members:
             seen.setdefault(inst.getName(), []).append(index)
-        if target.get("partitions") and index < 4:
-            expected = f"u_band1/scan_in[{index}]"
-        else:
-            expected = f"scan_out[{index}]"
+        expected = f"scan_out[{index}]"
         report.check(isinstance(ending, list) and expected in ending, f"scan/chain{index}/end",
-                     f"{len(members)} flops, then {ending}, expected {expected}")
+                     f"{len(members)} flops from {origin}, then {ending}, expected {expected}")
         roots = {clock_root(block, inst.findITerm("CLK")) for inst in members}
         report.check(bool(members) and roots == {clock}, f"scan/chain{index}/clock", f"clocked from {sorted(map(str, roots))}")
         if members:
@@ -485,14 +484,20 @@ def check_scan(report, block, target, settings):
     twice = [name for name, chains in seen.items() if len(chains) > 1]
     report.check(not missing and not twice, "scan/coverage",
                  f"{len(seen)} of {len(scan)} scan flops in a chain" + (f", e.g. {missing[0]} in none" if missing else ""))
-    if target.get("partitions"):
-        for index in range(4):
-            out = block.findBTerm(f"scan_out[{index}]")
-            drivers = [f"{term.getInst().getName()}/{term.getMTerm().getName()}"
-                       for term in (out.getNet().getITerms() if out and out.getNet() else []) if term.isOutputSignal()]
-            report.check(drivers == [f"u_band4/scan_out[{index}]"] or reaches_port_backwards(out, "u_band4"),
-                         f"scan/chain{index}/partitions", f"scan_out[{index}] from {drivers}")
 
+
+def walk_chain(net, origin, limit):
+    """Scan flops in chain order from a net, and where the chain leaves the flops."""
+    members, ending = [], None
+    while net is not None and len(members) <= limit:
+        loads, ends = chain_loads(net, origin)
+        if len(loads) != 1:
+            ending = "fork" if loads else ends
+            break
+        inst = loads[0]
+        members.append(inst)
+        net = inst.findITerm("Q").getNet()
+    return members, ending
 
 def is_buffer(inst):
     name = inst.getMaster().getName()
@@ -535,25 +540,6 @@ def reaches_port(iterm, port, limit=32):
         if not drivers:
             return False
         inputs = [term for term in drivers[0].getInst().getITerms() if term.isInputSignal() and term.getNet()]
-        if len(inputs) != 1:
-            return False
-        net = inputs[0].getNet()
-    return False
-
-
-def reaches_port_backwards(bterm, instance, limit=32):
-    """A port's driver, through buffers, is a pin of the named instance."""
-    if bterm is None or bterm.getNet() is None:
-        return False
-    net = bterm.getNet()
-    for _ in range(limit):
-        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-        if not drivers:
-            return False
-        inst = drivers[0].getInst()
-        if inst.getName() == instance:
-            return True
-        inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getNet()]
         if len(inputs) != 1:
             return False
         net = inputs[0].getNet()
