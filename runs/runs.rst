@@ -152,3 +152,38 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - run 10's clock-tree database routed twice in one session, no diodes
      - overflow 616, then 607
      - trk_top_7_toplayer_capacity
+   * - trk_top
+     - placement 16 to final 1
+     - column channel closed to cells, blocked cells lifted before legalization, clock nets on default rules; same netlist as run 10
+     - placement +0.046 ns; tree -0.081 ns, hold met; global route overflow 6, then 5; detailed route 0 markers (round 6), antennas 0; routed setup -1.483 ns, hold -0.086 ns (sign-off constraints)
+     - trk_top_8_column_channel
+   * - trk_top
+     - sign-off 1 (run 16)
+     - first whole sign-off run of the top
+     - shorts, slew, LVS placement of the mirrored partitions, scan inputs in equivalence, routing LEF and reserved inputs failed; 16 checks passed
+     - trk_top_8_column_channel
+   * - trk_top
+     - synthesis 19 to final 2
+     - code error sums before the select, rows off the partitions' halos, scan after the partitions, design repair at global route, one timing repair round on the routed wires
+     - 23,510 cells; placement +0.101 ns; tree -0.018 ns; global route overflow 0, setup -0.283 ns; routed -0.854 ns before and -0.336 ns after the repair round (3 endpoints), hold met
+     - trk_top_8_column_channel
+   * - trk_top
+     - final 3 (run 19, second round)
+     - a second timing repair round without margins
+     - -0.36 ns, 10 endpoints; the round's new buffers were timed with the wire load model and added misses on the aiding links
+     - trk_top_8_column_channel
+   * - trk_top
+     - route repair 20 (run 19's detailed route)
+     - design repair at 40% margins on slew and load in the repair round
+     - 292 buffers; estimate +0.104 ns, but 6 to 12 TopMetal1 shorts over the last 20 detailed-route rounds; stopped
+     - trk_top_8_column_channel
+   * - trk_top
+     - route repair 21 (run 19's detailed route)
+     - margins of 10% on slew and 15% on load
+     - 77 buffers; 0 markers; setup -0.23 ns (3 endpoints, TNS -0.32 ns), hold met; 2 antenna violations left; not adopted
+     - trk_top_8_column_channel
+   * - trk_top
+     - sign-off 2 (run 19)
+     - whole sign-off run of the routed top
+     - see the record; LVS, routing, equivalence, IR, antenna and gate simulation pass; setup -0.336 ns, load and clock slew fail
+     - trk_top_8_column_channel

@@ -125,3 +125,44 @@ fixed in the flow or the configuration for the next run:
 Passed on run 16: design, size, placement, grid, antenna, crossings, bench,
 coverage, parasitics, power, corners, constrained, gatesim, exceptions, sdc
 and ir.
+
+Run 19: repair on the routed wires
+----------------------------------
+
+Run 19 took the fixes above from synthesis (the RTL change of the code error
+sums gave 23,510 cells). Global routing left no overflow, before and after
+repair at global route, and read -0.283 ns. The routed wires, extracted,
+read -0.854 ns (TNS -10.4 ns) and hold -0.120 ns. One round of repair on
+those parasitics (39 buffers for slew and load, 41 hold buffers, 58 cells
+sized up, then legalization and an incremental global and detailed route) ended with no marker and no antenna
+violation, and the sign-off constraints read:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -0.33563 ns, u_estimator.write_slot[1]$_DFFE_PN0P_/Q
+     to u_sat_store.u_memory.u_macro/A_DIN[14]; 3 of 8206 endpoints miss, by 0.5464 ns in all
+
+The path ends in two small gates that each drive about 500 um of wire towards
+the state SRAM, at the slew limit:
+
+.. code-block:: text
+
+     1    0.127    2.501    1.979   10.126 ^ _26866_/Y (sg13g2_a221oi_1)
+     1    0.149    1.847    2.315   12.441 v _26867_/Y (sg13g2_o21ai_1)
+
+Repair takes the nets that it changes with the wire load model until the next
+extraction, and it did not buffer these two. Two further trials, not kept:
+
+- a second repair round without margins (on run 19's first round) ended at
+  -0.36 ns on 10 endpoints, its new buffers on the aiding links having been
+  timed without wires;
+- design repair with 40% margins on slew and load (run 20) added 292 buffers,
+  and the detailed route then held 6 to 12 TopMetal1 shorts over its last 20
+  rounds; it was stopped.
+
+- one round with design repair at margins of 10% on slew and 15% on load
+  (run 21) added 77 buffers and read -0.23 ns on 3 endpoints (TNS -0.32 ns)
+  with the sign-off constraints, but its single antenna round left 2 nets in
+  violation, so the flow was not changed to it. It shows the next step: a
+  margin on the slew of small gates in the repair round, with a second
+  antenna round.

@@ -11,14 +11,16 @@ sends rate aiding back to every partition.
 
 The design is not signed off as a whole. The partition is routed to GDS and its whole
 sign-off run (`signoff run signoff/trk_band.toml`) gives SIGNOFF PASS with 30
-checks passed, slack, DRC, LVS and IR drop among them. The top is placed with
-its clock tree and globally routed; its detailed routing had not converged when
-this was written, so it has no GDS and no sign-off run yet. The table says what
-has been run.
+checks passed, slack, DRC, LVS and IR drop among them. The top is routed with
+no detailed-routing marker and streamed to GDS with the four partitions, and
+its first whole sign-off run on that layout passes LVS, routing, equivalence
+and IR drop but misses setup by 0.336 ns on three endpoints, the load limit on
+13 pins and the clock slew limit on 3 pins (run 19). The table says what has
+been run.
 
 ![trk_band routed](runs/trk_band_route.png)
 
-![trk_top placed, with the four partitions as macros](runs/trk_top_place.png)
+![trk_top routed, with the four partitions as macros (TopMetal1 not drawn)](runs/trk_top_route.png)
 
 ## Targets and results
 
@@ -27,13 +29,13 @@ has been run.
 | Replay of 16 channels | at most 12,288 cycles | 9,182 (partition bench), 9,230 (top monitor) | `signoff --only bench`, both levels |
 | Aiding loop | at most 56 cycles | 39 | top bench `+test=workload`, checked against probes in tests/monitor |
 | Partition size | 16,000 cells planned, 32,000 limit | 21,127 cells without buffers and ties, 3,102 flops, `LANES` = 8 | flow synthesis; runs/trk_band_0_first_synthesis.rst |
-| Top size | 13,000 cells planned, 26,000 limit | 23,032 cells without buffers and ties, 3,742 flops | flow synthesis; runs/trk_top_5_rates_rtl.rst |
+| Top size | 13,000 cells planned, 26,000 limit | 23,510 cells without buffers and ties, 3,811 flops | flow synthesis, run 19 |
 | Partition utilization | 54% | 54.06% routed, core 1,950 x 756 um | partition sign-off run |
 | Partition placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.169 ns, TNS 0 | runs/trk_band_5_final.rst |
 | Partition routed timing (sign-off, every mode and corner) | no negative slack | setup +0.545 ns, hold +0.043 ns; clock skew 0.315 ns | `signoff run signoff/trk_band.toml`; runs/trk_band_5_final.rst |
-| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.087 ns placed, -0.027 ns after the clock tree, hold met at both corners | top runs 7 and 10 (same netlist); runs/trk_top_6_routing_room.rst, runs/trk_top_7_toplayer_capacity.rst |
-| Top global route | no overflow | 645 overflowing gcells (bound 2,000) with TopMetal1 at its full capacity, in the lower column channel; after repair at global route setup -0.714 ns, hold -0.137 ns, but overflow 1,426 | top runs 10 and 11; runs/trk_top_7_toplayer_capacity.rst |
-| Top detailed route | no markers | not converged: run 10's route had 946 markers after 11 rounds (stopped), nearly all TopMetal1 shorts at the column channel's lower half; run 7 had 487 after 17 rounds | top route 3; runs/trk_top_7_toplayer_capacity.rst |
+| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.101 ns placed, -0.018 ns after the clock tree, hold met at both corners | top run 19; runs/trk_top_8_column_channel.rst |
+| Top global route | no overflow | 0 overflowing gcells, before and after repair at global route (645 before the column channel was closed to cells) | top run 19; runs/trk_top_8_column_channel.rst |
+| Top detailed route | no markers | 0 markers and 0 antenna violations, after detailed routing and after the repair round on the routed wires | top run 19; runs/trk_top_8_column_channel.rst |
 | Flat timing, both levels | no negative slack | partition alone: setup +0.579 ns, hold +0.043 ns (every mode and corner); top not run, no routed top | `make flat-timing` |
 | Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top not run | partition sign-off run |
 | DRC and LVS | clean | partition clean (0 markers); top not run | partition sign-off run |
