@@ -166,3 +166,40 @@ extraction, and it did not buffer these two. Two further trials, not kept:
   violation, so the flow was not changed to it. It shows the next step: a
   margin on the slew of small gates in the repair round, with a second
   antenna round.
+
+Whole sign-off run of run 19
+----------------------------
+
+``signoff run signoff/trk_top.toml`` on run 19's layout (GDS streamed with the
+partition's layout) passed 26 checks and failed three, which stand in
+signoff/pending:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed
+   FAIL  slack        38 of 39 items passed
+   PASS  drc          3 of 3 items passed, 2695 s
+   PASS  lvs          12 of 12 items passed, 886 s
+   FAIL  clocks       14 of 16 items passed
+   setup/func/slow_1p08V_125C: -0.33563 ns, 3 of 8206 endpoints miss
+   capacitance/func/slow_1p08V_125C: 13 pins over; worst wire8664/X 358.4 fF (at most 300)
+   slew/func/typ_1p20V_25C: 233.45 ps (at most 150), g_dump[0].u_dump_rx.beat[0]$_DFFE_PN0P_/CLK
+   drop/VDD: 0.099917 % (at most 1.5); drop/VSS: 0.090083 %
+   port_skew/func/slow_1p08V_125C/clk: 0.4711 ns (at most 0.5)
+
+The project's own checks on the same layout:
+
+- scan shift simulation (``make scan-top SCAN_STAGE=6_final``): every chain
+  shifts exactly its length, 4,037 flops on chains 0 to 2, 4,029 on chain 3
+  and 79 on chain 4;
+- floorplan check at the final stage: passes, with the scan items rewritten
+  for the chains that now run straight into u_band1 (it fails on run 16's
+  layout);
+- flat timing with the partitions' netlists and extraction: setup -0.336 ns
+  on the same 3 endpoints (func, slow), hold +0.019 ns at worst, every mode
+  and corner;
+- electromigration: every current within 2.9% of its limit, but the check
+  fails on 16 segments at the partitions' TopVia2 that it cannot place on a
+  shape of the top's database;
+- ``make handoff`` built GDS, LEF, Liberty at three corners, netlist, SPEF and
+  the SDC of both modes for both levels.

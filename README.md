@@ -36,12 +36,13 @@ been run.
 | Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.101 ns placed, -0.018 ns after the clock tree, hold met at both corners | top run 19; runs/trk_top_8_column_channel.rst |
 | Top global route | no overflow | 0 overflowing gcells, before and after repair at global route (645 before the column channel was closed to cells) | top run 19; runs/trk_top_8_column_channel.rst |
 | Top detailed route | no markers | 0 markers and 0 antenna violations, after detailed routing and after the repair round on the routed wires | top run 19; runs/trk_top_8_column_channel.rst |
-| Flat timing, both levels | no negative slack | partition alone: setup +0.579 ns, hold +0.043 ns (every mode and corner); top not run, no routed top | `make flat-timing` |
-| Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top not run | partition sign-off run |
-| DRC and LVS | clean | partition clean (0 markers); top not run | partition sign-off run |
+| Top routed timing (sign-off, every mode and corner) | no negative slack | setup -0.336 ns on 3 of 8,206 endpoints (TNS -0.546 ns), hold +0.019 ns; port-register skew 0.471 ns against 0.5 ns | `signoff run signoff/trk_top.toml`, top run 19 |
+| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup -0.336 ns on 3 endpoints (func, slow), hold +0.019 ns (every mode and corner); partition alone: setup +0.579 ns, hold +0.043 ns | `make flat-timing`, top run 19 |
+| Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top 0.100% VDD, 0.090% VSS (148 mW in the workload) | sign-off runs; top run 19 |
+| DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 109,174 instances and 33,863 nets | sign-off runs; top run 19 |
 | Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | partition 100%; top passes | `signoff --only coverage` |
-| Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS (rerun on the rebuilt partition, same figures); trk_top: not reached | `signoff run signoff/trk_band.toml`; runs/trk_band_5_final.rst |
+| Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: 26 checks pass, slack (-0.336 ns), electrical (load on 13 pins) and clocks (slew on 3 pins at the typical corner) fail, listed in signoff/pending | `signoff run signoff/trk_top.toml`, top run 19; runs/trk_top_8_column_channel.rst |
 
 ## Layout of the repository
 
@@ -75,25 +76,19 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads.
 
 ## Open items
 
-- The top's detailed routing has not converged. With TopMetal1 at its full
-  capacity, global routing leaves 645 overflowing gcells (1,646 before), but
-  the detailed route still had 946 markers, nearly all TopMetal1 shorts, after 11 rounds
-  in the lower half of the column channel, where the far partitions' buses
-  converge on the dump receivers in the middle of the strip
-  (runs/trk_top_7_toplayer_capacity.rst). Keeping the dump receivers under
-  their partitions' pins did not serve as tried: regions made the global
-  placer diverge, and moving their flops after global placement raised the
-  overflow to 1,436.
-- The top misses setup at global route by 1.02 ns before repair and 0.714 ns
-  after it, on the handover's word sample (from the estimator's channel) and
-  on the satellite-state SRAM's inputs (from the dump receivers). Runs 7 and
-  10 already carried the RTL change of the ingress's last sample and the rate
-  fold: their netlists are identical. Hold at global route misses by 0.464 ns
-  before repair and 0.137 ns after it, on scan paths between the dump
-  receivers, whose clock arrivals spread by about 1.2 ns at the slow corner.
-- The top has no GDS, sign-off run, hand-off views, flat timing or
-  electromigration figure yet. `make handoff` and `make signoff` are written
-  but have not run to the end, because they need the routed top.
+- The top misses setup by 0.336 ns on three endpoints after routing, the
+  state SRAM's write data and the multiplier's operand. Small gates there
+  drive about 500 um of wire at the slew limit, and the repair round on the
+  routed wires leaves them unbuffered. A trial with margins on slew and load
+  in that round (run 21) reached -0.23 ns but left 2 antenna violations. The
+  load limit fails on 13 pins and the clock slew limit on 3 pins at the
+  typical corner (signoff/pending).
+- The top's electromigration check (`make check-em-top`) finds every current
+  within 2.9% of its limit but fails on 16 current segments at the
+  partitions' TopVia2 that match no shape of the top's database.
+- `make signoff` has not been run from a clean checkout; its steps were run
+  one by one on run 19 (GDS, whole sign-off run, hand-off views, flat timing,
+  scan shift simulation, floorplan check, electromigration).
 - RTL freeze is not declared: the RTL still changes for the top's timing.
 - L2C's carrier phase can sit near the Costas discriminator's null for many
   blocks (top_phase channel 2 ends at 0.23 cycle), and an L2C code error left
