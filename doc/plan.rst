@@ -594,8 +594,12 @@ west-to-east order as the fabric's pins, so no two cross. The east column is
 mirrored (MY), so every partition's ports face the column channel. The far
 partitions' buses (about 170 wires each) come down the column channel and
 over the inner halves of the near partitions on TopMetal1, between the
-partitions' own TopMetal1 straps. Register port, clocks, resets and scan
-enter on the west edge.
+partitions' own TopMetal1 straps. The column channel takes no cells above
+the strip, because every cell there has its pins on Metal1 and takes the
+channel's vertical tracks where the buses come down. A repeater that repair
+drops over a partition or in the channel moves to the nearer edge of that
+blockage before legalization. Register port, clocks, resets and scan enter on
+the west edge.
 
 The partition's abstract blocks Metal1 to Metal5 and leaves TopMetal1 open
 apart from its straps, which are pins. The global router also closes part of
