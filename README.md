@@ -72,7 +72,7 @@ It runs the model's unit tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's synthesis, floorplan and global placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on both
 levels, the four-state and loop-monitor checks. `.ci/run` installs what it
-needs and calls it; on a clean clone it took about 10 minutes at 8 threads.
+needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an idle machine, and under 25 minutes beside the top's sign-off run.
 
 ## Open items
 
