@@ -20,9 +20,13 @@ foreach corner {slow fast} {
 }
 report_stage_timing 6_3_before_repair
 
+# Timing repair left small gates driving 500 um wires just under the slew limit (an a221oi_1 at
+# 2.50 ns into the state SRAM's write data, run 19) and did not buffer them, so design repair takes
+# a margin on slew and load. A margin of 40% added 292 buffers and left the detailed route with
+# TopMetal1 shorts (run 20).
 remove_fillers
 global_route -start_incremental
-repair_design -max_wire_length 2000
+repair_design -max_wire_length 2000 -slew_margin 10 -cap_margin 15
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
@@ -34,7 +38,9 @@ set route_options [list -output_drc $build/reports/6_3_repair_drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 detailed_route {*}$route_options
-if {[check_antennas]} {
+set round 0
+while {[check_antennas] && $round < 2} {
+  incr round
   remove_fillers
   repair_antennas $diode_cell -iterations 5 -ratio_margin 10
   filler_placement $fill_cells
