@@ -187,3 +187,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - whole sign-off run of the routed top
      - see the record; LVS, routing, equivalence, IR, antenna and gate simulation pass; setup -0.336 ns, load and clock slew fail
      - trk_top_8_column_channel
+   * - trk_top
+     - route repair 22 (run 19's detailed route)
+     - margins of 10% on slew and 15% on load, up to two antenna rounds (the flow as landed)
+     - 77 buffers; 0 markers, 0 antenna violations; setup -0.230 ns (3 endpoints, TNS -0.321 ns), hold +0.034 ns; slew 2 pins, load 6 pins, clock slew 3 pins
+     - trk_top_8_column_channel

@@ -203,3 +203,49 @@ The project's own checks on the same layout:
   shape of the top's database;
 - ``make handoff`` built GDS, LEF, Liberty at three corners, netlist, SPEF and
   the SDC of both modes for both levels.
+
+Run 22: margins in the repair round, two antenna rounds
+-------------------------------------------------------
+
+The repair round now runs design repair with margins of 10% on slew and 15% on
+load, and up to two antenna rounds. From run 19's detailed route it added 77
+buffers for slew and load and ended with 0 markers and 0 antenna violations
+(the first antenna round left 2 nets, the second none). The sign-off command's
+slack, electrical and clock checks on it:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: -0.23002 ns, u_estimator.eps_sum[13]$_SDFFE_PP0P_/Q
+     to u_estimator.u_multiplier.a_q[28]$_DFF_P_/D; 3 of 8206 endpoints miss, by 0.3205 ns in all
+   slew/func/slow_1p08V_125C: 2 pins over; worst wire3970/A 2.555 ns (at most 2.507)
+   capacitance/func/slow_1p08V_125C: 6 pins over; worst wire8697/X 347.1 fF (at most 300)
+   slew/func/typ_1p20V_25C: 265.16 ps (at most 150), g_dump[0].u_dump_rx.beat[0]$_DFFE_PN0P_/CLK
+
+Flat timing on run 22 reads the same -0.230 ns, and hold +0.031 ns at worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off constraints, slow corner)
+     - Run 16
+     - Run 19
+     - Run 22
+   * - Routed setup WNS / TNS
+     - -1.483 / -19.4 ns
+     - -0.336 / -0.546 ns
+     - -0.230 / -0.321 ns
+   * - Endpoints that miss setup
+     - 126
+     - 3
+     - 3
+   * - Pins over the slew / load limit
+     - 52 / 40
+     - 0 / 13
+     - 2 / 6
+   * - Detailed-route markers, antenna violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+Not run on run 22: the whole sign-off run (DRC, LVS, IR, equivalence and the
+rest stand on run 19), the scan simulation and the electromigration check.
