@@ -55,6 +55,11 @@ with open(os.environ["CHECK_EM_OUT"], "w") as stream:
 
 BUCKET = 20.0
 SNAP = 0.002
+# The IR solver puts a via's two nodes on the grid of each layer, not inside the via: at the top, a
+# TopVia2 onto a partition's TopMetal1 pin had its nodes 2 to 5 um off the via's box. A via segment
+# whose nodes lie on no via takes the nearest via of its cut layer within VIA_REACH of the box the
+# two nodes span, and the check counts these matches.
+VIA_REACH = 5.0
 
 
 def lef_limits(path):
@@ -97,6 +102,26 @@ class Index:
             for column in range(int(left // BUCKET), int(right // BUCKET) + 1):
                 for row in range(int(bottom // BUCKET), int(top // BUCKET) + 1):
                     self.buckets[(shape["layer"], column, row)].append(shape)
+
+    def near(self, layer, points, reach):
+        """Vias of the layer within reach of the box spanned by the points, nearest to its centre first."""
+        left = min(x for x, _ in points) - reach
+        right = max(x for x, _ in points) + reach
+        bottom = min(y for _, y in points) - reach
+        top = max(y for _, y in points) + reach
+        centre_x, centre_y = (left + right) / 2, (bottom + top) / 2
+        found = {}
+        for column in range(int(left // BUCKET), int(right // BUCKET) + 1):
+            for row in range(int(bottom // BUCKET), int(top // BUCKET) + 1):
+                for shape in self.buckets.get((layer, column, row), []):
+                    box = shape["box"]
+                    if "cuts" in shape and box[0] <= right and box[2] >= left and box[1] <= top and box[3] >= bottom:
+                        found[id(shape)] = shape
+
+        def distance(shape):
+            box = shape["box"]
+            return abs((box[0] + box[2]) / 2 - centre_x) + abs((box[1] + box[3]) / 2 - centre_y)
+        return sorted(found.values(), key=distance)
 
     def holding(self, layer, *points):
         x, y = points[0]
@@ -146,6 +171,10 @@ def check_net(path, index, limits, kinds, order, report):
                 layer = cuts_between[0]
                 shapes = [shape for point in points for shape in index.holding(layer, point) if "cuts" in shape]
                 if not shapes:
+                    shapes = index.near(layer, points, VIA_REACH)[:1]
+                    if shapes:
+                        report["near"] += 1
+                if not shapes:
                     unknown.append(f"{layer} at {points[0]}")
                     continue
                 cuts = max(shape["cuts"] for shape in shapes)
@@ -186,7 +215,7 @@ def main():
         print(f"FAIL  no DCCURRENTDENSITY in {arguments.lef}")
         sys.exit(1)
     shapes = dump_shapes(arguments.odb, Path(arguments.scratch) / f"check_em_{os.getpid()}.json")
-    report = {"failures": [], "over": [], "worst": {}, "rows": 0}
+    report = {"failures": [], "over": [], "worst": {}, "rows": 0, "near": 0}
     for path in arguments.currents:
         net = Path(path).name.split(".")[0]
         index = Index([shape for shape in shapes if shape["net"] == net])
@@ -197,6 +226,8 @@ def main():
             ratio, milliamps, capacity, what, point = report["worst"][layer]
             print(f"      {layer}: worst {milliamps:.3f} mA of {capacity:.3f} mA ({100 * ratio:.1f}%, {what}) "
                   f"at ({point[0]:.2f}, {point[1]:.2f})")
+    if report["near"]:
+        print(f"      {report['near']} via segments matched to the nearest via within {VIA_REACH:g} um of their nodes")
     for line in report["over"][:20]:
         print(f"FAIL  {line}")
     for line in report["failures"]:
