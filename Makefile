@@ -136,11 +136,11 @@ $(BAND)/abstract/trk_band.lef: $(BAND)/$(ABSTRACT_SOURCE).odb $(STAMPS)/band_abs
 inputs_top_synth = $(TOP_RTL) designs/trk_top.json flow/common/synth.tcl flow/common/platform.tcl flow/trk_top/setup.tcl
 inputs_top_floorplan = $(call session,top) flow/common/floorplan.tcl flow/common/floorplan_utils.tcl flow/trk_top/floorplan.tcl
 inputs_top_gplace = $(call session,top) flow/trk_top/gplace.tcl flow/common/scan.tcl flow/trk_top/scan.tcl
-inputs_top_place = $(call session,top) flow/trk_top/place.tcl flow/trk_top/legalize.tcl
+inputs_top_place = $(call session,top) flow/trk_top/place.tcl flow/trk_top/legalize.tcl flow/trk_top/repair.tcl
 inputs_top_cts = $(call session,top) flow/trk_top/cts.tcl flow/trk_top/clock.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl
-inputs_top_grt = $(call session,top) flow/trk_top/grt.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl
+inputs_top_grt = $(call session,top) flow/trk_top/grt.tcl flow/common/floorplan_utils.tcl flow/trk_top/legalize.tcl flow/trk_top/repair.tcl
 inputs_top_route = $(call session,top) flow/trk_top/route.tcl
-inputs_top_route_repair = $(call session,top) flow/trk_top/route_repair.tcl flow/trk_top/legalize.tcl flow/common/floorplan_utils.tcl
+inputs_top_route_repair = $(call session,top) flow/trk_top/route_repair.tcl flow/trk_top/legalize.tcl flow/trk_top/repair.tcl flow/common/floorplan_utils.tcl
 inputs_top_final = $(call session,top) flow/common/final.tcl
 inputs_top_gds = flow/common/gds.py
 
@@ -237,9 +237,11 @@ picture-top-route: $(TOP)/6_final.odb
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, a whole sign-off run of
 # each level, partition first, then the project's own checks on the final layouts.
 SO_DIR := $(BUILD)/signoff
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: handoff
-	signoff run signoff/trk_band.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band
-	signoff run signoff/trk_top.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top
+	signoff run signoff/trk_band.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band $(SIGNOFF_ARGS)
+	signoff run signoff/trk_top.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 
 final-checks:

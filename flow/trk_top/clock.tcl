@@ -11,3 +11,9 @@ set cts_fanout_limit 8
 
 # SRAM clock pins, hung on the register tree after it is built
 set sram_clock_pin A_CLK
+
+# A clock pin left far out on a trunk net gets a buffer beside it when its estimated slew at the
+# slow corner exceeds this (sign-off allows 150 ps at the typical corner; run 22's worst pin read
+# 512 ps here and 265 ps once routed).
+set clock_sink_slew 0.12
+set clock_sink_buffer sg13g2_buf_4

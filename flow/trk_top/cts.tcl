@@ -126,6 +126,41 @@ set_propagated_clock [all_clocks]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# The tree builder leaves a few registers and clock gates on trunk nets, up to 980 um from their
+# driver, beside the next level's buffers (run 22: 265 ps of clock slew at the typical corner on
+# g_dump[0]'s beat[0], where 150 ps are allowed). Each clock pin of a cell whose estimated slew at
+# the slow corner exceeds clock_sink_slew gets a buffer of its own beside it. A leaf pin reads 35 to
+# 80 ps here, and such a pin misses the leaf level's delay, so the buffer also moves it towards the
+# tree's mean arrival.
+proc buffer_slow_clock_sinks {limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isBlock] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $limit} {
+      lappend sinks $pin $iterm
+    }
+  }
+  set count 0
+  foreach {pin iterm} $sinks {
+    lassign [$iterm getAvgXY] found x y
+    utl::info FLW 66 [format "clock pin %s at %.0f ps gets buffer clkbuf_sink_%d" [get_full_name $pin] \
+      [expr {[get_property $pin slew_max] * 1000.0}] $count]
+    insert_buffer -buffer_cell $::clock_sink_buffer -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_sink_$count -net_name clknet_sink_$count
+    incr count
+  }
+  return $count
+}
+set count [buffer_slow_clock_sinks $clock_sink_slew]
+utl::info FLW 67 "$count clock pins over [expr {$clock_sink_slew * 1000.0}] ps buffered"
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
 
 # Setup repair can string dozens of rebuffer cells along a side branch of a wide net and then fail

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/init.tcl
 source $::env(FLOW_DIR)/common/floorplan_utils.tcl
 source $::env(FLOW_DIR)/trk_top/legalize.tcl
+source $::env(FLOW_DIR)/trk_top/repair.tcl
 set ::flow_sdc 1
 set ::clock_tree_built 1
 open_stage 5_cts
@@ -86,7 +87,7 @@ check_overflow $build/reports/6_grt_congestion.rpt
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -global_routing
 report_stage_timing 6_grt_before_repair
-repair_design -max_wire_length 2000
+repair_strip $repair_slew $repair_load -max_wire_length 2000
 repair_timing -hold -hold_margin 0.08
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 legalize_top

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/init.tcl
 source $::env(FLOW_DIR)/trk_top/legalize.tcl
+source $::env(FLOW_DIR)/trk_top/repair.tcl
 set ::flow_sdc 1
 open_stage 3_gplace
 
@@ -9,7 +10,7 @@ open_stage 3_gplace
 # where a repeater has no row. Repair buffers such a wire for slew and load only, not for its length.
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length 2000
+repair_strip $repair_slew $repair_load -max_wire_length 2000
 
 # The detailed placer takes a partial blockage for a hard one, so the channel's limit goes once
 # global placement has spread the cells.

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/init.tcl
 source $::env(FLOW_DIR)/common/floorplan_utils.tcl
 source $::env(FLOW_DIR)/trk_top/legalize.tcl
+source $::env(FLOW_DIR)/trk_top/repair.tcl
 set ::flow_sdc 1
 set ::clock_tree_built 1
 open_stage 6_2_detail
@@ -23,10 +24,13 @@ report_stage_timing 6_3_before_repair
 # Timing repair left small gates driving 500 um wires just under the slew limit (an a221oi_1 at
 # 2.50 ns into the state SRAM's write data, run 19) and did not buffer them, so design repair takes
 # a margin on slew and load. A margin of 40% added 292 buffers and left the detailed route with
-# TopMetal1 shorts (run 20).
+# TopMetal1 shorts (run 20). Slew in the strip is held to 1.5 ns here, looser than at placement,
+# because each new buffer costs detailed routing. The load is held to sign-off's 300 fF: the dump
+# links' registers in the row channel drive wires across a partition, which came out up to 364 fF
+# once routed (run 23), above the global route's estimate.
 remove_fillers
 global_route -start_incremental
-repair_design -max_wire_length 2000 -slew_margin 10 -cap_margin 15
+repair_strip 1.5 0.3 -max_wire_length 2000 -slew_margin 10 -cap_margin 15
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05

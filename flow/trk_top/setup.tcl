@@ -44,6 +44,10 @@ set lifted_obstruction_layer Metal5
 # it over the south partitions, where the far partitions' buses have no other vertical layer.
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15 TopMetal1 0}
 
+# electrical repair in the strip (repair.tcl), under the library's 2.507 ns and sign-off's 300 fF
+set repair_slew 1.0
+set repair_load 0.25
+
 # timing
 set sdc_func $::env(FLOW_DIR)/trk_top/func.sdc
 set sdc_shift $::env(FLOW_DIR)/trk_top/shift.sdc

@@ -1,0 +1,65 @@
+# trk_top electrical repair with the strip's own limits
+
+# nets with pins on both sides of a partition
+proc partition_crossing_nets {} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::black_boxes} {
+      set box [$inst getBBox]
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set low ""
+    set high ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      set low [expr {$low eq "" ? $y : min($low, $y)}]
+      set high [expr {$high eq "" ? $y : max($high, $y)}]
+    }
+    if {$low eq ""} {
+      continue
+    }
+    foreach span $spans {
+      lassign $span bottom top
+      if {$low < $bottom && $high > $top} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# The library allows 2.507 ns of slew at the slow corner, and repair then left small gates driving
+# 300 to 550 um of the strip at 1 to 2.5 ns (run 22). A second pass holds the strip to a tighter
+# limit. Wires from the strip to the row channel cross a south partition, where no buffer can stand:
+# held to that limit too, they took their buffers into the 40 um channel (146 against 29 in its east
+# half) and global routing overflowed there (651, run 23), so they keep the library's limit.
+proc repair_strip {slew load args} {
+  if {$load ne ""} {
+    set_max_capacitance $load [current_design]
+  }
+  repair_design {*}$args
+  set held {}
+  foreach net [partition_crossing_nets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set_max_transition $slew [current_design]
+  repair_design {*}$args
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  utl::info FLW 68 "[llength $held] nets across a partition kept at the library's slew limit"
+}
