@@ -25,12 +25,12 @@ report_stage_timing 6_3_before_repair
 # 2.50 ns into the state SRAM's write data, run 19) and did not buffer them, so design repair takes
 # a margin on slew and load. A margin of 40% added 292 buffers and left the detailed route with
 # TopMetal1 shorts (run 20). Slew in the strip is held to 1.5 ns here, looser than at placement,
-# because each new buffer costs detailed routing. The load is held to sign-off's 300 fF: the dump
-# links' registers in the row channel drive wires across a partition, which came out up to 364 fF
-# once routed (run 23), above the global route's estimate.
+# because each new buffer costs detailed routing. Holding the load to sign-off's 300 fF as well put
+# 47 buffers onto wires across a partition, which landed in the channels, and the routed setup fell
+# from +0.042 to -2.565 ns (run 24), so the load keeps the library's limit.
 remove_fillers
 global_route -start_incremental
-repair_strip 1.5 0.3 -max_wire_length 2000 -slew_margin 10 -cap_margin 15
+repair_strip 1.5 "" -max_wire_length 2000 -slew_margin 10 -cap_margin 15
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
