@@ -93,8 +93,10 @@ named by their plusargs (``trk_top``'s bench unless ``trk_band`` is named).
        along 890 um, about 15 mV of the partition's 16 mV share.
      - high
      - TopMetal1 straps over the whole partition at about 100 um.
-     - ``trk_band`` ``ir`` check and the electromigration script (not run
-       yet)
+     - ``trk_band`` ``ir`` check (0.268% static drop in the partition's
+       sign-off run) and the electromigration script (``make
+       check-em-band``, worst Metal1 segment at 36% of its limit), both in
+       runs/trk_band_5_final.rst
    * - R10
      - A lane band above the average cell density puts the blanking change's
        400 cells in the densest region.

@@ -192,3 +192,23 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - margins of 10% on slew and 15% on load, up to two antenna rounds (the flow as landed)
      - 77 buffers; 0 markers, 0 antenna violations; setup -0.230 ns (3 endpoints, TNS -0.321 ns), hold +0.034 ns; slew 2 pins, load 6 pins, clock slew 3 pins
      - trk_top_8_column_channel
+   * - trk_top
+     - placement 23a to global route
+     - slew limit of 1.0 ns on every net in design repair, buffers at far clock pins
+     - 4,578 buffers at placement; global route overflow 651, then 741, in the east half of the row channel; setup -1.779 ns; stopped
+     - trk_top_9_strip_slew
+   * - trk_top
+     - placement 23b to final
+     - slew limit of 1.0 ns in the strip, wires across a partition at the library's limit
+     - placement +0.121 ns; tree -0.059 ns; overflow 0 and 0, setup -0.071 ns at global route; routed -0.296 ns before and +0.042 ns after the repair round, hold +0.028 ns; 0 markers; load 3 pins
+     - trk_top_9_strip_slew
+   * - trk_top
+     - route repair 24 (run 23b's detailed route)
+     - load held to 300 fF in the repair round
+     - 47 buffers on wires across a partition; setup -2.565 ns on 29 endpoints, load 17 pins; not adopted
+     - trk_top_9_strip_slew
+   * - trk_top
+     - route repair 25 (run 23b's detailed route)
+     - run 23b's repair round again (the flow as landed)
+     - same timing as run 23b; whole sign-off run: 27 checks pass, load fails on 3 pins; flat timing +0.039 ns, hold +0.028 ns
+     - trk_top_9_strip_slew

@@ -12,13 +12,14 @@ sends rate aiding back to every partition.
 The design is not signed off as a whole. The partition is routed to GDS and its whole
 sign-off run (`signoff run signoff/trk_band.toml`) gives SIGNOFF PASS with 30
 checks passed, slack, DRC, LVS and IR drop among them. The top is routed with
-no detailed-routing marker and streamed to GDS with the four partitions, and
-its first whole sign-off run on that layout (run 19) passes 27 checks, DRC,
-LVS, equivalence and IR drop among them, but misses setup by 0.336 ns on
-three endpoints, the load limit on 13 pins and the clock slew limit on 3 pins.
-The flow's repair round on the routed wires then took margins on slew and load
-(run 22): setup -0.230 ns on three endpoints, timed with the sign-off command's
-slack, electrical and clock checks only. The table says what has been run.
+no detailed-routing marker and streamed to GDS with the four partitions. Its
+whole sign-off run on run 25 passes 27 checks, DRC, LVS, equivalence and IR
+drop among them, and meets setup (+0.042 ns) and hold (+0.028 ns) in every mode
+and corner, with no slew or clock slew miss. The load limit still fails on 3
+pins (364 fF against 300 fF), on link registers that drive wires across a
+partition. The slack and clock checks of that run failed only on pending rows
+that no longer held, and those rows are removed. The table says what has been
+run.
 
 ![trk_band routed](runs/trk_band_route.png)
 
@@ -35,16 +36,16 @@ slack, electrical and clock checks only. The table says what has been run.
 | Partition utilization | 54% | 54.06% routed, core 1,950 x 756 um | partition sign-off run |
 | Partition placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.169 ns, TNS 0 | runs/trk_band_5_final.rst |
 | Partition routed timing (sign-off, every mode and corner) | no negative slack | setup +0.545 ns, hold +0.043 ns; clock skew 0.315 ns | `signoff run signoff/trk_band.toml`; runs/trk_band_5_final.rst |
-| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.101 ns placed, -0.018 ns after the clock tree, hold met at both corners | top run 19; runs/trk_top_8_column_channel.rst |
-| Top global route | no overflow | 0 overflowing gcells, before and after repair at global route (645 before the column channel was closed to cells) | top run 19; runs/trk_top_8_column_channel.rst |
-| Top detailed route | no markers | 0 markers and 0 antenna violations, after detailed routing and after the repair round on the routed wires | top run 19; runs/trk_top_8_column_channel.rst |
-| Top routed timing (sign-off, every mode and corner) | no negative slack | setup -0.230 ns on 3 of 8,206 endpoints (TNS -0.321 ns), hold +0.034 ns (run 22); whole run on run 19: -0.336 ns, port-register skew 0.471 ns against 0.5 ns | `signoff run signoff/trk_top.toml --only slack,electrical,clocks`, run 22; whole run, run 19 |
-| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup -0.230 ns on 3 endpoints (func, slow), hold +0.031 ns (every mode and corner, run 22; -0.336 ns on run 19); partition alone: setup +0.579 ns, hold +0.043 ns | `make flat-timing`, top runs 19 and 22 |
-| Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top 0.100% VDD, 0.090% VSS (148 mW in the workload) | sign-off runs; top run 19 |
-| DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 109,174 instances and 33,863 nets | sign-off runs; top run 19 |
+| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.121 ns placed, -0.059 ns after the clock tree, hold met at both corners | top run 23b; runs/trk_top_9_strip_slew.rst |
+| Top global route | no overflow | 0 overflowing gcells, before and after repair at global route (651 with the 1 ns slew limit on every net, run 23a) | top run 23b; runs/trk_top_9_strip_slew.rst |
+| Top detailed route | no markers | 0 markers and 0 antenna violations, after detailed routing and after the repair round on the routed wires | top runs 23b and 25; runs/trk_top_9_strip_slew.rst |
+| Top routed timing (sign-off, every mode and corner) | no negative slack | setup +0.042 ns, hold +0.028 ns; clock slew 67 ps (limit 150 ps); port-register skew 0.473 ns against 0.5 ns | `signoff run signoff/trk_top.toml`, run 25 |
+| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.039 ns, hold +0.028 ns, every mode and corner (run 25); partition alone: setup +0.579 ns, hold +0.043 ns | `make flat-timing`, top run 25 |
+| Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top 0.108% VDD, 0.089% VSS (148 mW in the workload) | sign-off runs; top run 25 |
+| DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 108,714 instances and 34,766 nets | sign-off runs; top run 25 |
 | Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | partition 100%; top passes | `signoff --only coverage` |
-| Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: 27 checks pass on run 19, slack, electrical (load, and slew on 2 pins in run 22) and clocks (slew on 3 pins at the typical corner) fail, listed in signoff/pending | `signoff run signoff/trk_top.toml`, top run 19; runs/trk_top_8_column_channel.rst |
+| Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: 27 checks pass on run 25, electrical fails on the load of 3 pins (signoff/pending) | `signoff run signoff/trk_top.toml`, top run 25; runs/trk_top_9_strip_slew.rst |
 
 ## Layout of the repository
 
@@ -78,18 +79,13 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 
 ## Open items
 
-- The top misses setup by 0.230 ns on three endpoints after routing (run 22),
-  the multiplier's operand and the state SRAM's write data, which cross about
-  500 um of the strip from the estimator. The load limit fails on 6 pins, the
-  slew limit on 2 and the clock slew limit on 3 pins at the typical corner
-  (signoff/pending). Run 22's layout has had no whole sign-off run yet; run
-  19's had.
-- The top's electromigration check (`make check-em-top`) finds every current
-  within 2.9% of its limit but fails on 16 current segments at the
-  partitions' TopVia2 that match no shape of the top's database.
+- The top's load limit fails on 3 pins (run 25, signoff/pending). Link
+  registers in the row channel drive wires of about 1,100 um across a
+  partition to the strip, where no repeater can stand, and a cell of drive 1
+  allows 300 fF.
 - `make signoff` has not been run from a clean checkout; its steps were run
-  one by one on run 19 (GDS, whole sign-off run, hand-off views, flat timing,
-  scan shift simulation, floorplan check, electromigration).
+  one by one on run 25 (GDS, whole sign-off run, flat timing, scan shift
+  simulation, floorplan check, electromigration).
 - RTL freeze is not declared: the RTL still changes for the top's timing.
 - L2C's carrier phase can sit near the Costas discriminator's null for many
   blocks (top_phase channel 2 ends at 0.23 cycle), and an L2C code error left
