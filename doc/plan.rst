@@ -619,7 +619,10 @@ change. The channel-state SRAM lies in the south-west corner, mirrored (MX)
 so its pins face north. The ports take the east half of the south edge, with
 the sample writer, dump buffer and aiding port beside them.
 
-First-cut sizes, to be derived again from measured areas at RTL freeze:
+The RTL is frozen at the commit that declares it in the README. From then on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. The outline below was derived from the measured areas, and it
+stays fixed through the pulse-blanking ECO.
 
 .. list-table::
    :header-rows: 1
@@ -630,15 +633,25 @@ First-cut sizes, to be derived again from measured areas at RTL freeze:
    * - SRAM area
      - 350,694 um2 (two 784.48 x 191.34, one 784.48 x 64.36)
      - 164,030 um2 (784.48 x 118.78 and 596.48 x 118.78)
-   * - Cells, planned
+   * - Cells, first cut
      - 16,000, about 320,000 um2 after scan, tree and repair
      - 13,000, about 260,000 um2
-   * - Core at 54% utilization
-     - about 1.24 mm2, near 1,780 x 700 um
-     -
-   * - Die
-     -
-     - about 3,660 x 1,820 um (2.0:1)
+   * - Cells, measured
+     - 446,404 um2 routed (21,127 cells from synthesis without buffers)
+     - 581,287 um2 routed (23,510 cells from synthesis without buffers)
+   * - Core
+     - 1,950 x 756 um (200 rows), 54.1% utilization routed
+     - 3,981.12 x 1,984.50 um, the strip 385.56 um high
+   * - Outline
+     - 1,970.40 x 778.68 um
+     - 4,001.28 x 2,007.18 um (1.99:1)
+
+The partition's core width is set so that two partitions side by side and a
+40 um channel give the top a die near 2:1, and its height gives 54% for the
+cell area measured after the clock tree and hold repair. The top's strip
+holds its own cells (546,000 um2 measured after the tree) at 40% density
+beside its two SRAMs. The routed top fills 7.9 mm2 of core with the four
+partitions, the SRAMs and 581,287 um2 of cells.
 
 Utilization counts cells and macros over the core.
 

@@ -21,6 +21,13 @@ partition. The slack and clock checks of that run failed only on pending rows
 that no longer held, and those rows are removed. The table says what has been
 run.
 
+The RTL is frozen. The last RTL change before the freeze formed the code-error
+sums ahead of the iono select (commit b954960), and the top meets setup and
+hold in run 25 with no RTL change after it. An RTL change now needs a reason from a
+report, a review or a failing test, named in its commit. The outline was
+derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
+778.68 um at 54.1% utilization, the top 4,001.28 x 2,007.18 um (1.99:1).
+
 ![trk_band routed](runs/trk_band_route.png)
 
 ![trk_top routed, with the four partitions as macros (TopMetal1 not drawn)](runs/trk_top_route.png)
@@ -86,7 +93,6 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 - `make signoff` has not been run from a clean checkout; its steps were run
   one by one on run 25 (GDS, whole sign-off run, flat timing, scan shift
   simulation, floorplan check, electromigration).
-- RTL freeze is not declared: the RTL still changes for the top's timing.
 - L2C's carrier phase can sit near the Costas discriminator's null for many
   blocks (top_phase channel 2 ends at 0.23 cycle), and an L2C code error left
   when L5 joins decays slowly, because the 1/S_b^2 weights give L2C's own
