@@ -10,6 +10,7 @@ open_stage 3_gplace
 # where a repeater has no row. Repair buffers such a wire for slew and load only, not for its length.
 estimate_parasitics -placement
 buffer_ports
+upsize_crossing_drivers
 repair_strip $repair_slew $repair_load -max_wire_length 2000
 
 # The detailed placer takes a partial blockage for a hard one, so the channel's limit goes once

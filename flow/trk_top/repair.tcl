@@ -39,6 +39,29 @@ proc partition_crossing_nets {} {
   return $nets
 }
 
+# A register in the row channel drives its link 900 to 1,200 um across a partition to the strip, and
+# no repeater can stand on the way. At about 0.3 fF/um such a wire came out at 314 to 364 fF after
+# routing (run 23), over the 300 fF that a cell of drive 1 allows, so drivers of these wires take
+# drive 2, which allows 600 fF. This runs at placement only: after replace_cell, the global route's
+# parasitics stop repair with EST-0104.
+proc upsize_crossing_drivers {} {
+  set count 0
+  foreach net [partition_crossing_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_1$} $master _2 stronger] || [[ord::get_db] findMaster $stronger] eq "NULL"} {
+      continue
+    }
+    replace_cell [$inst getName] $stronger
+    incr count
+  }
+  utl::info FLW 69 "$count drivers of wires across a partition take drive 2"
+}
+
 # The library allows 2.507 ns of slew at the slow corner, and repair then left small gates driving
 # 300 to 550 um of the strip at 1 to 2.5 ns (run 22). A second pass holds the strip to a tighter
 # limit. Wires from the strip to the row channel cross a south partition, where no buffer can stand:
