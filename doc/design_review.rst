@@ -112,9 +112,9 @@ named by their plusargs (``trk_top``'s bench unless ``trk_band`` is named).
      - ``trk_band`` sdc and slack checks; ``make flat-timing`` on the
        partition alone gives its port paths +0.662 ns setup from inputs and
        +1.001 ns to outputs at the slow corner, and the same slack as its
-       sign-off run. The flat run of the top (run 25) gives the paths into
-       the partitions +0.401 ns of setup and those out of them +3.950 ns
-       (func, slow), and +0.039 ns setup and +0.028 ns hold overall in every
+       sign-off run. The flat run of the top (run 26) gives the paths into
+       the partitions +0.436 ns of setup and those out of them +4.324 ns
+       (func, slow), and +0.027 ns setup and +0.031 ns hold overall in every
        mode and corner (runs/trk_top_9_strip_slew.rst).
    * - S1
      - Channel 5 tracked a Galileo satellite on E5a and E5b; a GPS handover

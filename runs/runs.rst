@@ -212,3 +212,13 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - run 23b's repair round again (the flow as landed)
      - same timing as run 23b; whole sign-off run: 27 checks pass, load fails on 3 pins; flat timing +0.039 ns, hold +0.028 ns
      - trk_top_9_strip_slew
+   * - trk_top
+     - placement 26 to final
+     - drivers of wires across a partition take drive 2 at placement
+     - placement +0.121 ns; tree -0.109 ns; overflow 0 and 0, setup -0.067 ns at global route; routed -0.421 ns before and +0.030 ns after the repair round, hold +0.041 ns; 0 markers; no load, slew or clock slew miss
+     - trk_top_9_strip_slew
+   * - trk_top
+     - sign-off 3 (run 26)
+     - whole sign-off run of the routed top
+     - SIGNOFF PASS, 30 checks; DRC and LVS clean, IR 0.119%; flat timing +0.027 ns setup, +0.031 ns hold
+     - trk_top_9_strip_slew

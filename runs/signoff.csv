@@ -14,16 +14,16 @@ trk_band,timed_endpoints,13482
 trk_band,wire_length_um,1.57863e+06
 trk_top,bench_aiding_cycles,39
 trk_top,bench_replay_cycles,9230
-trk_top,cell_area_um2,581287
+trk_top,cell_area_um2,580771
 trk_top,core_area_um2,7.90053e+06
 trk_top,die_area_um2,8.03129e+06
-trk_top,excepted_endpoints,2736
+trk_top,excepted_endpoints,2734
 trk_top,exceptions,16
-trk_top,hold_slack_ns,0.028023
+trk_top,hold_slack_ns,0.040661
 trk_top,max_delays_ns,48.574
 trk_top,period_ns,8.574
-trk_top,power_mw,148.143
-trk_top,setup_slack_ns,0.041879
+trk_top,power_mw,148.246
+trk_top,setup_slack_ns,0.030071
 trk_top,synth_cells,25642
-trk_top,timed_endpoints,18996
-trk_top,wire_length_um,2.68437e+06
+trk_top,timed_endpoints,18995
+trk_top,wire_length_um,2.67726e+06

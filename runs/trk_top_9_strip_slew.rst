@@ -115,9 +115,52 @@ Run 24 held the load to 300 fF in the repair round on the routed wires. It
 put 47 buffers on such wires, the legalizer moved them into the channels, and
 routed setup fell to -2.565 ns on 29 endpoints with 17 pins over the load
 limit, so that setting was dropped. The 300 fF limit belongs to a cell of
-drive 1 (``sg13g2_sdfrbpq_1``); drive 2 allows 600 fF, so the next step is
-to give every driver of a wire across a partition drive 2 before design
-repair.
+drive 1 (``sg13g2_sdfrbpq_1``); drive 2 allows 600 fF. Run 26 therefore
+gives every driver of a wire across a partition its drive-2 variant at
+placement, before design repair (228 cells). A first attempt also did so in
+the later repair passes, and global-route repair then stopped with EST-0104
+(inconsistent parasitics state) after ``replace_cell``, so it runs at
+placement only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 25
+     - Run 26
+   * - Placement, slow setup WNS
+     - +0.121 ns
+     - +0.121 ns
+   * - Clock pins buffered after the tree
+     - 12
+     - 14
+   * - Global route overflow (first / after repair)
+     - 0 / 0
+     - 0 / 0
+   * - Setup at global route, after repair
+     - -0.071 ns
+     - -0.067 ns (TNS -0.123 ns)
+   * - Routed, before the repair round
+     - -0.296 ns (TNS -4.275 ns)
+     - -0.421 ns (TNS -10.471 ns)
+   * - Design-repair and hold buffers of the repair round
+     - 21 and 39
+     - 15 and 31
+   * - Detailed route markers, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Sign-off setup / hold
+     - +0.042 / +0.028 ns
+     - +0.030 / +0.041 ns
+   * - Pins over the load limit (slow)
+     - 3 (364 fF)
+     - 0 (worst 61 fF of 64 fF at the state SRAM's ``A_DOUT[17]``)
+   * - Clock slew at the typical corner
+     - 67 ps
+     - 54 ps
+   * - Port-register skew (slow)
+     - 0.473 ns
+     - 0.470 ns (limit 0.5 ns)
 
 Whole sign-off run of run 25
 ----------------------------
@@ -154,5 +197,29 @@ The project's own checks on the same layout:
   the nearest via of their cut layer within 5 um. With one such segment moved
   47 um from any via, the check fails.
 
-Not run on run 25: the hand-off views (``make handoff``, last built on run
-19) and ``make signoff`` from a clean checkout.
+Not run on run 25: the hand-off views and ``make signoff`` from a clean
+checkout.
+
+Whole sign-off run of run 26
+----------------------------
+
+``signoff run signoff/trk_top.toml --record`` on run 26's layout (12 jobs, 45
+minutes), with signoff/pending removed:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C: 0.030071 ns
+   hold: 0.040661 ns at worst, every mode and corner
+   capacitance/func/slow_1p08V_125C: 0 pins over; worst u_sat_store.u_memory.u_macro/A_DOUT[17] 61.18 fF (at most 64)
+   slew/func/typ_1p20V_25C: 54.234 ps (at most 150); 0 of 3811 pins over
+   port_skew/func/slow_1p08V_125C/clk: 0.47027 ns (at most 0.5)
+   drop/VDD: 0.11883 % (at most 1.5); drop/VSS: 0.088 %
+   PASS  drc          3 of 3 items passed, 2706 s
+   SIGNOFF PASS trk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's own checks on run 26: flat timing +0.027 ns setup and +0.031 ns
+hold in every mode and corner (paths into the partitions +0.436 ns, out of
+them +4.324 ns, func slow); every scan chain shifts exactly its length; the
+floorplan check passes; the EM check passes (437,204 segments, worst TopVia2
+at 2.9%, Metal1 at 31.3%); ``make handoff`` wrote every view of both levels.
+``make signoff`` was not run from a clean checkout.

@@ -9,21 +9,19 @@ top `trk_top` holds the joint estimator, which combines the bands'
 discriminators into common delay, common Doppler and ionospheric delay and
 sends rate aiding back to every partition.
 
-The design is not signed off as a whole. The partition is routed to GDS and its whole
+Both levels are signed off. The partition is routed to GDS and its whole
 sign-off run (`signoff run signoff/trk_band.toml`) gives SIGNOFF PASS with 30
 checks passed, slack, DRC, LVS and IR drop among them. The top is routed with
-no detailed-routing marker and streamed to GDS with the four partitions. Its
-whole sign-off run on run 25 passes 27 checks, DRC, LVS, equivalence and IR
-drop among them, and meets setup (+0.042 ns) and hold (+0.028 ns) in every mode
-and corner, with no slew or clock slew miss. The load limit still fails on 3
-pins (364 fF against 300 fF), on link registers that drive wires across a
-partition. The slack and clock checks of that run failed only on pending rows
-that no longer held, and those rows are removed. The table says what has been
-run.
+no detailed-routing marker and streamed to GDS with the four partitions, and
+its whole sign-off run on run 26 (`signoff run signoff/trk_top.toml`) gives
+SIGNOFF PASS with 30 checks passed: setup +0.030 ns and hold +0.041 ns in
+every mode and corner, DRC and LVS clean, IR drop 0.12%. Nothing stands in
+signoff/pending. The pulse-blanking ECO has not been started. The table says
+what has been run.
 
 The RTL is frozen. The last RTL change before the freeze formed the code-error
 sums ahead of the iono select (commit b954960), and the top meets setup and
-hold in run 25 with no RTL change after it. An RTL change now needs a reason from a
+hold in runs 25 and 26 with no RTL change after it. An RTL change now needs a reason from a
 report, a review or a failing test, named in its commit. The outline was
 derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 778.68 um at 54.1% utilization, the top 4,001.28 x 2,007.18 um (1.99:1).
@@ -39,20 +37,20 @@ derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 | Replay of 16 channels | at most 12,288 cycles | 9,182 (partition bench), 9,230 (top monitor) | `signoff --only bench`, both levels |
 | Aiding loop | at most 56 cycles | 39 | top bench `+test=workload`, checked against probes in tests/monitor |
 | Partition size | 16,000 cells planned, 32,000 limit | 21,127 cells without buffers and ties, 3,102 flops, `LANES` = 8 | flow synthesis; runs/trk_band_0_first_synthesis.rst |
-| Top size | 13,000 cells planned, 26,000 limit | 23,510 cells without buffers and ties, 3,811 flops | flow synthesis, run 19 |
+| Top size | 13,000 cells planned, 26,000 limit | 23,510 cells without buffers and ties, 3,811 flops | flow synthesis, runs 19 to 26 |
 | Partition utilization | 54% | 54.06% routed, core 1,950 x 756 um | partition sign-off run |
 | Partition placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.169 ns, TNS 0 | runs/trk_band_5_final.rst |
 | Partition routed timing (sign-off, every mode and corner) | no negative slack | setup +0.545 ns, hold +0.043 ns; clock skew 0.315 ns | `signoff run signoff/trk_band.toml`; runs/trk_band_5_final.rst |
-| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.121 ns placed, -0.059 ns after the clock tree, hold met at both corners | top run 23b; runs/trk_top_9_strip_slew.rst |
-| Top global route | no overflow | 0 overflowing gcells, before and after repair at global route (651 with the 1 ns slew limit on every net, run 23a) | top run 23b; runs/trk_top_9_strip_slew.rst |
-| Top detailed route | no markers | 0 markers and 0 antenna violations, after detailed routing and after the repair round on the routed wires | top runs 23b and 25; runs/trk_top_9_strip_slew.rst |
-| Top routed timing (sign-off, every mode and corner) | no negative slack | setup +0.042 ns, hold +0.028 ns; clock slew 67 ps (limit 150 ps); port-register skew 0.473 ns against 0.5 ns | `signoff run signoff/trk_top.toml`, run 25 |
-| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.039 ns, hold +0.028 ns, every mode and corner (run 25); partition alone: setup +0.579 ns, hold +0.043 ns | `make flat-timing`, top run 25 |
-| Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top 0.108% VDD, 0.089% VSS (148 mW in the workload) | sign-off runs; top run 25 |
-| DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 108,714 instances and 34,766 nets | sign-off runs; top run 25 |
+| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.121 ns placed, -0.109 ns after the clock tree, hold met at both corners | top run 26; runs/trk_top_9_strip_slew.rst |
+| Top global route | no overflow | 0 overflowing gcells, before and after repair at global route (651 with the 1 ns slew limit on every net, run 23a) | top run 26; runs/trk_top_9_strip_slew.rst |
+| Top detailed route | no markers | 0 markers and 0 antenna violations, after detailed routing and after the repair round on the routed wires | top run 26; runs/trk_top_9_strip_slew.rst |
+| Top routed timing (sign-off, every mode and corner) | no negative slack | setup +0.030 ns, hold +0.041 ns; no pin over the slew or load limit; clock slew 54 ps (limit 150 ps); port-register skew 0.470 ns against 0.5 ns | `signoff run signoff/trk_top.toml`, run 26 |
+| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.027 ns, hold +0.031 ns, every mode and corner (run 26); partition alone: setup +0.579 ns, hold +0.043 ns | `make flat-timing`, top run 26 |
+| Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top 0.119% VDD, 0.088% VSS (148 mW in the workload) | sign-off runs; top run 26 |
+| DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 108,695 instances and 34,702 nets | sign-off runs; top run 26 |
 | Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | partition 100%; top passes | `signoff --only coverage` |
-| Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: 27 checks pass on run 25, electrical fails on the load of 3 pins (signoff/pending) | `signoff run signoff/trk_top.toml`, top run 25; runs/trk_top_9_strip_slew.rst |
+| Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: SIGNOFF PASS, 30 checks (runs/signoff.csv) | `signoff run signoff/trk_top.toml --record`, top run 26; runs/trk_top_9_strip_slew.rst |
 
 ## Layout of the repository
 
@@ -86,13 +84,12 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 
 ## Open items
 
-- The top's load limit fails on 3 pins (run 25, signoff/pending). Link
-  registers in the row channel drive wires of about 1,100 um across a
-  partition to the strip, where no repeater can stand, and a cell of drive 1
-  allows 300 fF.
 - `make signoff` has not been run from a clean checkout; its steps were run
-  one by one on run 25 (GDS, whole sign-off run, flat timing, scan shift
-  simulation, floorplan check, electromigration).
+  one by one on run 26 (GDS, hand-off views, whole sign-off run, flat timing,
+  scan shift simulation, floorplan check, electromigration).
+- The top's port-register skew (0.470 ns) and setup slack (+0.030 ns) leave
+  little margin for the pulse-blanking ECO.
+- The pulse-blanking ECO is not started.
 - L2C's carrier phase can sit near the Costas discriminator's null for many
   blocks (top_phase channel 2 ends at 0.23 cycle), and an L2C code error left
   when L5 joins decays slowly, because the 1/S_b^2 weights give L2C's own
