@@ -52,6 +52,12 @@ derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 | Coverage | 90% lines and branches | partition 100%; top passes | `signoff --only coverage` |
 | Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: SIGNOFF PASS, 30 checks (runs/signoff.csv) | `signoff run signoff/trk_top.toml --record`, top run 26; runs/trk_top_9_strip_slew.rst |
 
+Top run 26 is the flow at commit c5279a3, run 25 the flow at fa4710b and run
+24 the flow at e41d1ce. Run 23b had fa4710b's settings, whose repair round
+run 25 repeated with the same figures.
+The partition's layout and sign-off record come from commit a7e932f, and its
+inputs are unchanged since, so make finds every partition stage current.
+
 ## Layout of the repository
 
 | Folder | Contents |
