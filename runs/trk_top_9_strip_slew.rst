@@ -221,5 +221,6 @@ The project's own checks on run 26: flat timing +0.027 ns setup and +0.031 ns
 hold in every mode and corner (paths into the partitions +0.436 ns, out of
 them +4.324 ns, func slow); every scan chain shifts exactly its length; the
 floorplan check passes; the EM check passes (437,204 segments, worst TopVia2
-at 2.9%, Metal1 at 31.3%); ``make handoff`` wrote every view of both levels.
-``make signoff`` was not run from a clean checkout.
+at 2.9%, Metal1 at 31.3%); ``make handoff`` wrote every view of both levels;
+``make final-checks``, the last step of ``make signoff``, passed on the same
+build in 11 minutes. ``make signoff`` was not run from a clean checkout.

@@ -90,9 +90,10 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 
 ## Open items
 
-- `make signoff` has not been run from a clean checkout; its steps were run
-  one by one on run 26 (GDS, hand-off views, whole sign-off run, flat timing,
-  scan shift simulation, floorplan check, electromigration).
+- `make signoff` has not been run from a clean checkout. Its steps were run
+  one by one on run 26's build (GDS, hand-off views, whole sign-off run, then
+  `make final-checks` with flat timing, scan shift simulation, floorplan and
+  electromigration checks, all passing).
 - The top's port-register skew (0.470 ns) and setup slack (+0.030 ns) leave
   little margin for the pulse-blanking ECO.
 - The pulse-blanking ECO is not started.
