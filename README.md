@@ -21,8 +21,8 @@ what has been run.
 
 The RTL is frozen. The last RTL change before the freeze formed the code-error
 sums ahead of the iono select (commit b954960), and the top meets setup and
-hold in runs 25 and 26 with no RTL change after it. An RTL change now needs a reason from a
-report, a review or a failing test, named in its commit. The outline was
+hold in runs 25 and 26 with no RTL change after it. An RTL change now needs a
+reason from a report, a review or a failing test, named in its commit. The outline was
 derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 778.68 um at 54.1% utilization, the top 4,001.28 x 2,007.18 um (1.99:1).
 
@@ -48,8 +48,8 @@ derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 | Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.027 ns, hold +0.031 ns, every mode and corner (run 26); partition alone: setup +0.579 ns, hold +0.043 ns | `make flat-timing`, top run 26 |
 | Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top 0.119% VDD, 0.088% VSS (148 mW in the workload) | sign-off runs; top run 26 |
 | DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 108,695 instances and 34,702 nets | sign-off runs; top run 26 |
-| Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | partition 100%; top passes | `signoff --only coverage` |
+| Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants`; top sign-off run 26 |
+| Coverage | 90% lines and branches | partition 100%; top 98.4% of lines and 96.9% of branches | `signoff --only coverage`; top sign-off run 26 |
 | Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: SIGNOFF PASS, 30 checks (runs/signoff.csv) | `signoff run signoff/trk_top.toml --record`, top run 26; runs/trk_top_9_strip_slew.rst |
 
 Top run 26 is the flow at commit c5279a3, run 25 the flow at fa4710b and run
