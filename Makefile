@@ -107,12 +107,13 @@ $(BAND)/6_final.odb: $(BAND)/6_2_route.odb $(STAMPS)/band_final.sum
 KIT_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BAND_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-$(BAND)/6_final.gds: $(BAND)/6_final.odb $(STAMPS)/band_gds.sum
-	klayout -b -r flow/common/gds.py -rd tech_file=$(KIT_VIEWS)/sg13g2.lyt -rd map_file=$(KIT_VIEWS)/sg13g2.map \
+band_gds = klayout -b -r flow/common/gds.py -rd tech_file=$(KIT_VIEWS)/sg13g2.lyt -rd map_file=$(KIT_VIEWS)/sg13g2.map \
 	  -rd lef_files="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(BAND_SRAMS:%=$(SRAM_VIEWS)/lef/%.lef)" \
 	  -rd gds_files="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(BAND_SRAMS:%=$(SRAM_VIEWS)/gds/%.gds)" \
-	  -rd def_file=$(BAND)/6_final.def -rd top_cell=trk_band -rd out_file=$@ > $(BAND)/logs/6_gds.log 2>&1 \
-	  || { tail -5 $(BAND)/logs/6_gds.log; rm -f $@; exit 1; }
+	  -rd def_file=$(1)/6_final.def -rd top_cell=trk_band -rd out_file=$(1)/6_final.gds > $(1)/logs/6_gds.log 2>&1 \
+	  || { tail -5 $(1)/logs/6_gds.log; rm -f $(1)/6_final.gds; exit 1; }
+$(BAND)/6_final.gds: $(BAND)/6_final.odb $(STAMPS)/band_gds.sum
+	$(call band_gds,$(BAND))
 	tail -1 $(BAND)/logs/6_gds.log
 
 # pictures of the placed and the routed partition for the run records
@@ -182,12 +183,13 @@ $(TOP)/6_final.odb: $(TOP)/6_2_route.odb $(STAMPS)/top_final.sum
 # The partition comes in as its abstract and its own layout. KLayout takes a relative LEF path from
 # the DEF's folder, and a partition that it does not find is mirrored without its width.
 TOP_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+top_gds = klayout -b -r flow/common/gds.py -rd tech_file=$(KIT_VIEWS)/sg13g2.lyt -rd map_file=$(KIT_VIEWS)/sg13g2.map \
+	  -rd lef_files="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(TOP_SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) $(abspath $(2))/abstract/trk_band.lef" \
+	  -rd gds_files="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(TOP_SRAMS:%=$(SRAM_VIEWS)/gds/%.gds) $(2)/6_final.gds" \
+	  -rd def_file=$(1)/6_final.def -rd top_cell=trk_top -rd out_file=$(1)/6_final.gds > $(1)/logs/6_gds.log 2>&1 \
+	  || { tail -5 $(1)/logs/6_gds.log; rm -f $(1)/6_final.gds; exit 1; }
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(STAMPS)/top_gds.sum
-	klayout -b -r flow/common/gds.py -rd tech_file=$(KIT_VIEWS)/sg13g2.lyt -rd map_file=$(KIT_VIEWS)/sg13g2.map \
-	  -rd lef_files="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(TOP_SRAMS:%=$(SRAM_VIEWS)/lef/%.lef) $(abspath $(BAND))/abstract/trk_band.lef" \
-	  -rd gds_files="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(TOP_SRAMS:%=$(SRAM_VIEWS)/gds/%.gds) $(BAND)/6_final.gds" \
-	  -rd def_file=$(TOP)/6_final.def -rd top_cell=trk_top -rd out_file=$@ > $(TOP)/logs/6_gds.log 2>&1 \
-	  || { tail -5 $(TOP)/logs/6_gds.log; rm -f $@; exit 1; }
+	$(call top_gds,$(TOP),$(BAND))
 	tail -1 $(TOP)/logs/6_gds.log
 
 # hand-off views of both levels: layout, abstract, timing views and parasitics by corner, netlist,
@@ -232,6 +234,87 @@ picture-top-route: $(TOP)/6_final.odb
 	PICTURE_ODB=$(TOP)/6_final.odb PICTURE_OUT=$(abspath $(TOP))/reports/picture.png PICTURE_WIDTH=1400 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	klayout -b -r flow/common/palette.py -rd source=$(TOP)/reports/picture.png -rd target=runs/trk_top_route.png
+
+
+# Pulse-blanking ECO of the partition. The frozen sources stay as they are: the patch is applied to a
+# copy, which is synthesised whole, and the ECO stage edits the frozen routed database to match it.
+ECO_PATCH := eco/pulse_blanking.patch
+BAND_ECO := $(BUILD)/trk_band_eco
+ECO_SRC := $(BAND_ECO)/src
+BAND_ECO_ENV = BLOCK=trk_band BUILD_DIR=$(abspath $(BAND_ECO)) ABSTRACT_DIR=$(abspath $(BAND_ECO))/abstract
+inputs_eco_source = $(ECO_PATCH) flow/trk_band/eco_design.py $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py designs/*.json tests/*.py tests/cases/*/*))
+inputs_eco_synth = $(inputs_band_synth) $(STAMPS)/eco_source.sum
+inputs_eco_edit = $(call session,band) flow/trk_band/eco_edits.py flow/trk_band/eco.tcl
+.PHONY: eco-source synth-band-eco eco-band final-band-eco gds-band-eco abstract-band-eco eco-top eco
+
+eco-source: $(ECO_SRC)/designs/trk_band.json
+synth-band-eco: $(BAND_ECO)/1_synth.v
+eco-band: $(BAND_ECO)/6_2_route.odb
+
+$(ECO_SRC)/designs/trk_band.json: $(STAMPS)/eco_source.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model designs doc $(ECO_SRC)/
+	cp -r tests/cases tests/test_model.py $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && $(PYTHON) -m model.gen_cases band_l5_blank --out tests/cases
+	for block in trk_band trk_top; do \
+	  $(PYTHON) flow/trk_band/eco_design.py $(ECO_SRC)/designs/$$block.json $(BAND_ECO)/$$block.json $(ECO_SRC) || exit 1; \
+	done
+
+ECO_RTL = $(call rtl_files_at,$(BAND_ECO)/trk_band.json)
+rtl_files_at = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+$(BAND_ECO)/1_synth.v: $(ECO_SRC)/designs/trk_band.json $(STAMPS)/eco_synth.sum
+	mkdir -p $(BAND_ECO)/logs
+	$(BAND_ECO_ENV) RTL_FILES="$(ECO_RTL)" $(YOSYS) -q -l $(BAND_ECO)/logs/1_synth.log -c flow/common/synth.tcl > /dev/null
+	cat $(BAND_ECO)/reports/synth_cells.txt
+	$(YOSYS) -q -p "read_liberty -lib $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BAND_SRAMS:%=$(SRAM_VIEWS)/lib/%_slow_1p08V_125C.lib); read_verilog $@; write_json $(BAND_ECO)/1_synth.json"
+
+$(BAND_ECO)/eco_edits.txt: $(BAND_ECO)/1_synth.v $(BAND)/6_final.v flow/trk_band/eco_edits.py
+	$(PYTHON) flow/trk_band/eco_edits.py --patched $(BAND_ECO)/1_synth.json --frozen $(BAND)/6_final.v \
+	  --out $@ > $(BAND_ECO)/reports/eco_edits.txt
+	head -8 $(BAND_ECO)/reports/eco_edits.txt
+
+$(BAND_ECO)/6_2_route.odb: $(BAND)/6_final.odb $(BAND_ECO)/eco_edits.txt $(STAMPS)/eco_edit.sum
+	$(BAND_ECO_ENV) FROZEN_DB=$(abspath $(BAND))/6_final.odb ECO_EDITS=$(abspath $(BAND_ECO))/eco_edits.txt \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) -log $(BAND_ECO)/logs/eco.log $(FLOW_DIR)/trk_band/eco.tcl > /dev/null
+	cat $(BAND_ECO)/reports/eco_repair_timing.txt
+
+final-band-eco: $(BAND_ECO)/6_final.odb
+gds-band-eco: $(BAND_ECO)/6_final.gds
+abstract-band-eco: $(BAND_ECO)/abstract/trk_band.lef
+eco-top: $(TOP_ECO)/6_final.gds
+eco: eco-top
+
+$(BAND_ECO)/6_final.odb: $(BAND_ECO)/6_2_route.odb $(STAMPS)/band_final.sum
+	$(BAND_ECO_ENV) $(call run_openroad,$(BAND_ECO),6_final,final)
+	cat $(BAND_ECO)/reports/6_final_timing.txt
+
+$(BAND_ECO)/6_final.gds: $(BAND_ECO)/6_final.odb $(STAMPS)/band_gds.sum
+	$(call band_gds,$(BAND_ECO))
+	tail -1 $(BAND_ECO)/logs/6_gds.log
+
+$(BAND_ECO)/abstract/trk_band.lef: $(BAND_ECO)/6_final.odb $(STAMPS)/band_abstract.sum
+	mkdir -p $(BAND_ECO)/abstract
+	for corner in fast typ slow; do \
+	  $(BAND_ECO_ENV) SOURCE_STAGE=6_final VIEW_CORNER=$$corner \
+	    $(call run_openroad,$(BAND_ECO),abstract_$$corner,abstract) || exit 1; \
+	done
+
+# The top keeps its frozen database and takes the partition's new views and layout.
+TOP_ECO := $(BUILD)/trk_top_eco
+TOP_ECO_ENV = BLOCK=trk_top BUILD_DIR=$(abspath $(TOP_ECO)) ABSTRACT_DIR=$(abspath $(BAND_ECO))/abstract
+inputs_top_eco = $(call session,top) flow/trk_top/eco.tcl
+$(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb $(BAND_ECO)/abstract/trk_band.lef $(STAMPS)/top_eco.sum
+	mkdir -p $(TOP_ECO)/logs
+	$(TOP_ECO_ENV) FROZEN_DB=$(abspath $(TOP))/6_final.odb \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) -log $(TOP_ECO)/logs/eco.log $(FLOW_DIR)/trk_top/eco.tcl > /dev/null
+	cat $(TOP_ECO)/reports/eco_timing.txt
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(BAND_ECO)/6_final.gds $(STAMPS)/top_gds.sum
+	$(call top_gds,$(TOP_ECO),$(BAND_ECO))
+	tail -1 $(TOP_ECO)/logs/6_gds.log
 
 # later stages
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, a whole sign-off run of

@@ -491,7 +491,8 @@ qualifier. The partition holds two dumps.
      - block sequence (the first block after ``rst_n`` is 0)
    * - 0
      - 23:16
-     - spare byte, 0
+     - blanked lane-cycles of the channel in this block, 0 to 255
+       (saturating); 0 in the frozen design, which has no blanking
    * - 0
      - 46:32
      - code position, whole chips (0 to the code period minus 1)
@@ -604,7 +605,7 @@ marked "replay"; the others change only by aiding records.
      - handover
    * - 3
      - 39:32
-     - blanking threshold, reserved for the pulse-blanking change
+     - blanking threshold (0 off), used after the pulse-blanking ECO
      - raw write only
    * - 3
      - 53:40
@@ -617,6 +618,37 @@ marked "replay"; the others change only by aiding records.
 
 Other bits are reserved and written 0. The whole memory is cleared after
 reset, so every channel starts with family 0.
+
+Pulse blanking
+--------------
+
+The pulse-blanking ECO zeroes samples that a DME or TACAN pulse has driven to
+a large magnitude, before they reach the lane mixers. It is meant for bands 3
+and 4, but all four partitions carry the same logic, and a channel whose
+threshold is 0 is replayed exactly as in the frozen design.
+
+Each channel slot loads the threshold from bits 39:32 of state word 3 along
+with the rest of the word. Every sample of the block, in each of the eight
+lanes, is then tested before it enters the lane. With ``I`` in bits 3:0 and
+``Q`` in bits 7:4 of the sample, both 4-bit two's complement, the magnitude is
+``|I| + |Q|`` (0 to 16). A sample is blanked when the threshold is not 0 and
+the magnitude is greater than the threshold. A blanked sample enters the lane
+as ``I = Q = 0``, so all six of its products are 0. Thresholds of 16 and
+above therefore blank nothing.
+
+The partition counts the blanked samples of the channel over the block's
+4,096 samples (one count per lane and cycle) and sends the count in bits 23:16
+of the dump header. The count saturates at 255. It starts from 0 with every
+channel slot, so each dump carries only its own channel's count.
+
+For example, with a threshold of 9, the sample ``8'h87`` (``I = 7``,
+``Q = -8``, magnitude 15) is blanked and counts 1, and the sample ``8'h44``
+(magnitude 8) passes unchanged.
+
+The host sets a threshold with a raw write of byte 4 of word 3
+(``RAW_CTRL`` byte mask ``8'h10``) to the band mask of the bands concerned.
+It acts from the channel's next replay, like every raw write. Handover keeps
+the threshold, and reset clears it.
 
 Where requests meet
 -------------------
