@@ -240,6 +240,7 @@ picture-top-route: $(TOP)/6_final.odb
 # copy, which is synthesised whole, and the ECO stage edits the frozen routed database to match it.
 ECO_PATCH := eco/pulse_blanking.patch
 BAND_ECO := $(BUILD)/trk_band_eco
+TOP_ECO := $(BUILD)/trk_top_eco
 ECO_SRC := $(BAND_ECO)/src
 BAND_ECO_ENV = BLOCK=trk_band BUILD_DIR=$(abspath $(BAND_ECO)) ABSTRACT_DIR=$(abspath $(BAND_ECO))/abstract
 inputs_eco_source = $(ECO_PATCH) flow/trk_band/eco_design.py $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py designs/*.json tests/*.py tests/cases/*/*))
@@ -303,7 +304,6 @@ $(BAND_ECO)/abstract/trk_band.lef: $(BAND_ECO)/6_final.odb $(STAMPS)/band_abstra
 	done
 
 # The top keeps its frozen database and takes the partition's new views and layout.
-TOP_ECO := $(BUILD)/trk_top_eco
 TOP_ECO_ENV = BLOCK=trk_top BUILD_DIR=$(abspath $(TOP_ECO)) ABSTRACT_DIR=$(abspath $(BAND_ECO))/abstract
 inputs_top_eco = $(call session,top) flow/trk_top/eco.tcl
 $(TOP_ECO)/6_final.odb: $(TOP)/6_final.odb $(BAND_ECO)/abstract/trk_band.lef $(STAMPS)/top_eco.sum
@@ -316,16 +316,49 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(BAND_ECO)/6_final.gds $(STAMPS)
 	$(call top_gds,$(TOP_ECO),$(BAND_ECO))
 	tail -1 $(TOP_ECO)/logs/6_gds.log
 
+# checks after the ECO: the comparison with the frozen partition, scan, flat timing, supply grid
+# current, floorplan and the simulation checks on the patched RTL
+EM_ECO_RUN ?= $(BUILD)/signoff/trk_band_eco
+EM_TOP_ECO_RUN ?= $(BUILD)/signoff/trk_top_eco
+.PHONY: eco-checks eco-compare eco-compare-selftest
+eco-checks: eco-compare eco-compare-selftest
+	$(BAND_ECO_ENV) $(PYTHON) tests/check_floorplan.py --block trk_band --eco --odb $(BAND_ECO)/6_final.odb
+	$(PYTHON) tests/check_em.py --odb $(BAND_ECO)/6_final.odb --lef $(KIT_VIEWS)/lef/sg13g2_tech.lef \
+	  $(EM_ECO_RUN)/ir/VDD.current.csv $(EM_ECO_RUN)/ir/VSS.current.csv
+	$(PYTHON) tests/check_em.py --odb $(TOP_ECO)/6_final.odb --lef $(KIT_VIEWS)/lef/sg13g2_tech.lef \
+	  $(EM_TOP_ECO_RUN)/ir/VDD.current.csv $(EM_TOP_ECO_RUN)/ir/VSS.current.csv
+	bash tests/scan/run.sh trk_band $(BAND_ECO)/6_final.odb
+	bash tests/scan/run.sh trk_top $(TOP_ECO)/6_final.odb $(BAND_ECO)/6_final.odb
+	$(PYTHON) tests/flat_timing/run.py trk_band --netlist $(BAND_ECO)/6_final.v --spef $(BAND_ECO)/6_final_{corner}.spef \
+	  --out $(BUILD)/flat_timing_eco
+	$(PYTHON) tests/flat_timing/run.py trk_top --netlist $(TOP_ECO)/6_final.v --spef $(TOP_ECO)/6_final_{corner}.spef \
+	  --partition trk_band $(BAND_ECO)/6_final.v $(BAND_ECO)/6_final_{corner}.spef u_band1 u_band2 u_band3 u_band4 \
+	  --out $(BUILD)/flat_timing_eco
+	XCHECK_FILES="$(call rtl_files_at,$(BAND_ECO)/trk_band.json)" bash tests/xcheck/run_band.sh
+	XCHECK_FILES="$(call rtl_files_at,$(BAND_ECO)/trk_top.json)" bash tests/xcheck/run_top.sh
+	DESIGN_JSON=$(BAND_ECO)/trk_top.json bash tests/monitor/run.sh
+
+eco-compare: $(BAND_ECO)/6_final.odb
+	$(PYTHON) tests/eco/compare.py --frozen $(BAND)/6_final.odb --eco $(BAND_ECO)/6_final.odb \
+	  --json $(BAND_ECO)/reports/compare.json
+
+eco-compare-selftest:
+	bash tests/eco/selftest.sh $(BAND)/6_final.odb $(BUILD)/eco_compare_selftest
+
 # later stages
-# Sign-off from a clean checkout: both levels to GDS and their hand-off views, a whole sign-off run of
-# each level, partition first, then the project's own checks on the final layouts.
+# Sign-off from a clean checkout: both levels to GDS and their hand-off views, the ECO of both, a whole
+# sign-off run of each level, partition first, then the project's own checks on the final layouts,
+# frozen and after the ECO.
 SO_DIR := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: handoff
+signoff: handoff eco
 	signoff run signoff/trk_band.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
+	signoff run signoff/trk_band_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band_eco $(SIGNOFF_ARGS)
+	signoff run signoff/trk_top_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top_eco $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks
 
 final-checks:
 	$(MAKE) check-floorplan-band check-floorplan-top CHECK_STAGE=6_final

@@ -683,8 +683,8 @@ enable): on the lane datapath while no replay runs, the estimator between
 satellites, the handover's generators while idle, and the sample writer and
 dump buffer.
 
-Provisions for pulse blanking
------------------------------
+Pulse-blanking ECO
+------------------
 
 The pulse-blanking change for the L5 and E5 bands lands after sign-off as an
 ECO, so the frozen design carries what it needs. Word 3 of each channel's
@@ -693,7 +693,53 @@ kept by handover and cleared after reset; a threshold of 0 means no
 blanking, so bands 1 and 2 run unchanged although all four partitions carry
 the logic. The dump header reserves a spare byte, sent as 0 until the change
 fills it with the saturating count of blanked lane-cycles. The lane band's
-low density leaves room for about 400 new cells beside the mixers.
+low density leaves room for the new cells beside the mixers. What the change
+does at the ports is in the interface document, section Pulse blanking.
+
+Each lane tests the sample in its first register against the channel's
+threshold and loads 0 into its second register in place of a blanked sample,
+so the mixers, which start at the third, see a zero. The test starts from a
+register inside the lane, so it adds no wire across the band to the sample
+path. A first attempt that tested the buffer word before the lanes missed the
+slow corner by 1.03 ns after routing, because the test then followed the
+buffer select's fanout to all 64 sample bits. The new module ``trk_blanker``
+holds the threshold (loaded with state word 3) and the saturating count,
+which adds the lanes' registered blank flags two cycles behind the samples.
+The dump, captured nine cycles after the last sample, does not notice the
+delay. The dump buffer keeps the count with each of its two entries.
+
+The frozen RTL, scripts and database stay as they are, so that make
+rebuilds them. The ECO is applied in four steps, all driven by make:
+
+1. ``eco/pulse_blanking.patch`` (RTL, model, bench and the blanking case's
+   generator) is applied to a copy under ``build/trk_band_eco/src``, and the
+   copy is synthesised whole with the frozen flow's synthesis script.
+2. ``flow/trk_band/eco_edits.py`` compares that netlist with the frozen
+   database's. Registers that the frozen netlist lacks are new. A frozen
+   register whose next state now depends on a new register keeps its cell
+   and takes a new input cone (the 64 second-stage lane sample registers and
+   eight bits of the dump output register). Each cone is copied from the patched netlist
+   back to the first register, SRAM pin, port or named net that both
+   netlists share and that no new register feeds. Registers that synthesis
+   named differently this time are found by the RTL name of their output.
+3. ``flow/trk_band/eco.tcl`` makes these edits on the frozen routed database,
+   removes the logic that no longer reaches a load, places each new cell by
+   a quadratic pass between the frozen cells it connects to, hangs the new
+   flops on the nearest clock leaf with room (or on a copy of the nearest
+   leaf buffer) and puts them into the nearest scan chain. Frozen cells are
+   locked while the new ones are legalized. Repair runs on the new paths,
+   and the changed nets are routed again with the rest of the wiring kept.
+4. The partition's final stage, GDS and timing views are made as for the
+   frozen partition. The top keeps its frozen database and is timed and
+   signed off with the new views (``flow/trk_top/eco.tcl``).
+
+``tests/eco/compare.py`` then compares the ECO partition with the frozen one:
+outline, rows, pins and macros must be identical, and at least 95% of the
+frozen logical cells (fill and diodes aside) must keep name, place and
+orientation. The sign-off configurations ``signoff/trk_band_eco.toml`` and
+``signoff/trk_top_eco.toml`` take the frozen limits, and their ``[frozen]``
+tables hold the partition's ports, pins and outline, and the top's netlist,
+clock tree and placement too.
 
 Open items
 ----------

@@ -220,39 +220,41 @@ index 33b711c..0a4e10c 100644
      """4-bit I and Q with clipping to -8..7, packed as smp_data bytes."""
      noisy = signal + noise_sigma * (rng.standard_normal(signal.size)
 diff --git a/rtl/trk_band.sv b/rtl/trk_band.sv
-index 00fc894..07d8cbb 100644
+index 00fc894..2a3dde9 100644
 --- a/rtl/trk_band.sv
 +++ b/rtl/trk_band.sv
-@@ -289,13 +289,27 @@ module trk_band #(
+@@ -289,6 +289,21 @@ module trk_band #(
      endcase
    end
  
 +  // pulse blanking
-+  logic [63:0] lane_word;
-+  logic [7:0]  blanked_count;
++  logic [7:0]       blank_threshold;
++  logic [LANES-1:0] lane_blanked;
++  logic [7:0]       blanked_count;
 +
 +  trk_blanker u_blanker (
 +    .clk            (lane_clock),
 +    .load_threshold (read_valid && (read_word == 2'd3)),
 +    .threshold_word (read_data[39:32]),
 +    .count_enable   (advance),
-+    .sample_word    (sample_word),
-+    .blanked_word   (lane_word),
++    .lane_blanked   (lane_blanked),
++    .threshold      (blank_threshold),
 +    .blanked_count  (blanked_count)
 +  );
 +
    // lanes
    logic [LANES-1:0][5:0][7:0] lane_product;
  
-   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-     trk_lane u_lane (
-       .clk            (lane_clock),
--      .sample         (sample_word[8*lane +: 8]),
-+      .sample         (lane_word[8*lane +: 8]),
-       .carrier_phase  (carrier_phase),
-       .carrier_offset (carrier_offset[lane]),
+@@ -301,6 +316,8 @@ module trk_band #(
        .code_phase     (code_phase),
-@@ -342,6 +356,7 @@ module trk_band #(
+       .code_offset    (code_offset[lane]),
+       .window         (lane_window),
++      .threshold      (blank_threshold),
++      .blanked        (lane_blanked[lane]),
+       .product        (lane_product[lane])
+     );
+   end
+@@ -342,6 +359,7 @@ module trk_band #(
      .block_sequence (replay_sequence),
      .position       (position),
      .fraction       (position_fraction),
@@ -300,6 +302,58 @@ index bd5e9c0..99ac3a4 100644
    assign beat_early = {1'b0, entry_total[read_pointer][2], entry_total[read_pointer][1],
                         entry_total[read_pointer][0]};
    assign beat_late = {1'b0, entry_total[read_pointer][5], entry_total[read_pointer][4],
+diff --git a/rtl/trk_lane.sv b/rtl/trk_lane.sv
+index d9ebda5..a82a928 100644
+--- a/rtl/trk_lane.sv
++++ b/rtl/trk_lane.sv
+@@ -3,7 +3,8 @@
+ // The lane adds its own offset (k times the rate) to the word's carrier and code phases. The top
+ // five carrier bits pick a cosine and sine from the table, and the integer and half-chip bits of
+ // the code phase pick the early, prompt and late chips from the window. Five register stages
+-// follow each other with no stall, so the products of a sample come out five cycles after it.
++// follow each other with no stall, so the products of a sample come out five cycles after it. A
++// sample whose |I| + |Q| exceeds a non-zero blanking threshold enters the mixers as 0.
+ 
+ module trk_lane (
+   input  logic              clk,
+@@ -13,6 +14,8 @@ module trk_lane (
+   input  logic [31:0]       code_phase,
+   input  logic [33:0]       code_offset,
+   input  logic [11:0]       window,
++  input  logic [7:0]        threshold,
++  output logic              blanked,
+   output logic [5:0][7:0]   product
+ );
+ 
+@@ -84,11 +87,27 @@ module trk_lane (
+     end
+   end
+ 
++  // pulse blanking
++  logic signed [3:0] sample_in_phase;
++  logic signed [3:0] sample_quadrature;
++  logic [3:0]        in_phase_size;
++  logic [3:0]        quadrature_size;
++  logic [4:0]        magnitude;
++  logic              blank;
++
++  assign sample_in_phase = sample_1[3:0];
++  assign sample_quadrature = sample_1[7:4];
++  assign in_phase_size = sample_in_phase[3] ? 4'(-sample_in_phase) : 4'(sample_in_phase);
++  assign quadrature_size = sample_quadrature[3] ? 4'(-sample_quadrature) : 4'(sample_quadrature);
++  assign magnitude = 5'(in_phase_size) + 5'(quadrature_size);
++  assign blank = (threshold != 8'd0) && (8'(magnitude) > threshold);
++
+   logic [7:0] sample_2;
+   logic [2:0][1:0] chip_2;
+ 
+   always_ff @(posedge clk) begin
+-    sample_2 <= sample_1;
++    sample_2 <= blank ? 8'd0 : sample_1;
++    blanked <= blank;
+     chip_2[0] <= window_chip[early_select];
+     chip_2[1] <= window_chip[prompt_select];
+     chip_2[2] <= window_chip[late_select];
 diff --git a/tb/trk_band_tb.sv b/tb/trk_band_tb.sv
 index 1823159..df82d16 100644
 --- a/tb/trk_band_tb.sv
@@ -470,29 +524,25 @@ index a56f011..a190bc7 100644
  def test_single_band_weights():
 diff --git a/rtl/trk_blanker.sv b/rtl/trk_blanker.sv
 new file mode 100644
-index 0000000..4e0265c
+index 0000000..e08c609
 --- /dev/null
 +++ b/rtl/trk_blanker.sv
-@@ -0,0 +1,79 @@
-+// Pulse blanking in front of the lane mixers.
+@@ -0,0 +1,51 @@
++// Blanking threshold and count of blanked lane-cycles.
 +//
-+// Each of the eight samples of a buffer word is zeroed when |I| + |Q| exceeds the channel's
-+// threshold, which is loaded with state word 3 at the start of the slot. A threshold of 0 blanks
-+// nothing. The count of blanked lane-cycles starts from 0 with each channel, saturates at 255 and
-+// goes out with the channel's dump.
++// The threshold is loaded with state word 3 at the start of each channel slot, and the lanes test
++// their samples against it. The count starts from 0 with each channel, adds the lanes' blank flags
++// while the block's samples pass and saturates at 255; it goes out with the channel's dump.
 +
 +module trk_blanker (
-+  input  logic        clk,
-+  input  logic        load_threshold,
-+  input  logic [7:0]  threshold_word,
-+  input  logic        count_enable,
-+  input  logic [63:0] sample_word,
-+  output logic [63:0] blanked_word,
-+  output logic [7:0]  blanked_count
++  input  logic       clk,
++  input  logic       load_threshold,
++  input  logic [7:0] threshold_word,
++  input  logic       count_enable,
++  input  logic [7:0] lane_blanked,
++  output logic [7:0] threshold,
++  output logic [7:0] blanked_count
 +);
-+
-+  // channel threshold
-+  logic [7:0] threshold;
 +
 +  always_ff @(posedge clk) begin
 +    if (load_threshold) begin
@@ -500,45 +550,21 @@ index 0000000..4e0265c
 +    end
 +  end
 +
-+  // magnitude test of each lane's sample
-+  logic [7:0] blank;
-+
-+  always_comb begin
-+    for (int lane = 0; lane < 8; lane++) begin
-+      logic signed [3:0] in_phase;
-+      logic signed [3:0] quadrature;
-+      logic [3:0]        in_phase_size;
-+      logic [3:0]        quadrature_size;
-+      logic [7:0]        magnitude;
-+
-+      in_phase = sample_word[8*lane +: 4];
-+      quadrature = sample_word[8*lane+4 +: 4];
-+      in_phase_size = in_phase[3] ? 4'(-in_phase) : 4'(in_phase);
-+      quadrature_size = quadrature[3] ? 4'(-quadrature) : 4'(quadrature);
-+      magnitude = 8'(in_phase_size) + 8'(quadrature_size);
-+      blank[lane] = (threshold != 8'd0) && (magnitude > threshold);
-+      blanked_word[8*lane +: 8] = blank[lane] ? 8'd0 : sample_word[8*lane +: 8];
-+    end
-+  end
-+
-+  // saturating count of blanked lane-cycles
-+  // The flags are registered first, so that the sum over eight lanes spread across the lane band has
-+  // a cycle of its own. The count then runs a cycle behind the samples.
-+  logic [7:0] blank_flags;
-+  logic       count_flags;
++  // The lanes flag a sample two cycles after it enters them.
++  logic [1:0] count_delay;
 +
 +  always_ff @(posedge clk) begin
-+    blank_flags <= blank;
-+    count_flags <= count_enable;
++    count_delay <= {count_delay[0], count_enable};
 +  end
 +
++  // saturating count
 +  logic [3:0] blank_total;
 +  logic [8:0] count_sum;
 +
 +  always_comb begin
 +    blank_total = '0;
 +    for (int lane = 0; lane < 8; lane++) begin
-+      blank_total = blank_total + 4'(blank_flags[lane]);
++      blank_total = blank_total + 4'(lane_blanked[lane]);
 +    end
 +  end
 +
@@ -547,7 +573,7 @@ index 0000000..4e0265c
 +  always_ff @(posedge clk) begin
 +    if (load_threshold) begin
 +      blanked_count <= '0;
-+    end else if (count_flags) begin
++    end else if (count_delay[1]) begin
 +      blanked_count <= count_sum[8] ? 8'hFF : count_sum[7:0];
 +    end
 +  end

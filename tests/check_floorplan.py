@@ -17,6 +17,8 @@ ROOT = Path(__file__).resolve().parent.parent
 TARGETS = {
     "trk_band": {
         "utilization_pct": (45.0, 54.5),
+        # The ECO adds its cells inside the frozen outline, so its bound is the only one that moves.
+        "eco_utilization_pct": (45.0, 56.0),
         "signal_layers": "Metal1-Metal5",
         "top_signal_layer": "Metal5",
         "supply_pin_layer": "TopMetal1",
@@ -551,6 +553,8 @@ def run_inside(arguments):
 
     report = Report()
     target = TARGETS[arguments.block]
+    if arguments.eco:
+        target = dict(target, utilization_pct=target["eco_utilization_pct"])
     settings = json.loads(os.environ["CHECK_FLOORPLAN_SETTINGS"])
     database = odb.dbDatabase.create()
     odb.read_db(database, arguments.odb)
@@ -583,7 +587,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block", required=True, choices=sorted(TARGETS))
     parser.add_argument("--odb", required=True)
+    parser.add_argument("--eco", action="store_true", help="the partition after the pulse-blanking ECO")
     arguments = parser.parse_args()
+    if arguments.eco and "eco_utilization_pct" not in TARGETS[arguments.block]:
+        parser.error(f"{arguments.block} has no ECO")
 
     # Inside openroad a SystemExit, even with status 0, ends the program with 1, so only failure exits.
     if "CHECK_FLOORPLAN_SETTINGS" in os.environ:
@@ -606,8 +613,10 @@ def main():
         print("FAIL  openroad not found")
         sys.exit(1)
     environment = dict(os.environ, CHECK_FLOORPLAN_SETTINGS=json.dumps(settings))
-    result = subprocess.run([openroad, "-no_splash", "-python", __file__, "--block", arguments.block,
-                             "--odb", str(odb_path.resolve())], env=environment, capture_output=True, text=True)
+    command = [openroad, "-no_splash", "-python", __file__, "--block", arguments.block, "--odb", str(odb_path.resolve())]
+    if arguments.eco:
+        command.append("--eco")
+    result = subprocess.run(command, env=environment, capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines()
              if line.startswith(("pass", "FAIL", "      ", "trk_", "FLOORPLAN"))]
     print("\n".join(lines))

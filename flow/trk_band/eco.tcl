@@ -17,8 +17,30 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # frozen cells and their placement
 set frozen_status [dict create]
+set frozen_master [dict create]
 foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+  dict set frozen_master [$inst getName] [[$inst getMaster] getName]
+}
+
+# Frozen cells are locked while new and resized cells are legalized, then get their status back.
+proc lock_frozen {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::frozen_status $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $::frozen_master $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_frozen {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::frozen_status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [dict get $::frozen_status $name]
+    }
+  }
 }
 
 remove_fillers
@@ -99,6 +121,26 @@ foreach line [split [read $handle] "\n"] {
         lappend touched_nets [$iterm getNet]
         $iterm disconnect
       }
+      $iterm connect $net
+      lappend touched_nets $net
+    }
+    reconnect_driver {
+      set inst NULL
+      set named [$block findNet [db_name [lindex $line 1]]]
+      if {$named ne "NULL"} {
+        foreach iterm [$named getITerms] {
+          if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm D] ne "NULL"} {
+            set inst [$iterm getInst]
+          }
+        }
+      }
+      if {$inst eq "NULL"} {
+        utl::error FLW 104 "ECO: no register drives [lindex $line 1]"
+      }
+      set iterm [$inst findITerm [lindex $line 2]]
+      set net [edit_net [lindex $line 3] [lrange $line 4 end] $inst]
+      lappend touched_nets [$iterm getNet]
+      $iterm disconnect
       $iterm connect $net
       lappend touched_nets $net
     }
@@ -477,17 +519,9 @@ dict for {root members} $by_root {
 }
 
 # legalization of the new cells only
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+lock_frozen
 legalize
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_status [$inst getName]]} {
-    $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
-  }
-}
+unlock_frozen
 global_connect
 
 # Wires of every net whose pins changed are taken out, so that the router lays them anew.
@@ -529,17 +563,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.1
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+lock_frozen
 legalize
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen_status [$inst getName]]} {
-    $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
-  }
-}
+unlock_frozen
 set repaired 0
 foreach inst [$block getInsts] {
   if {[dict exists $before_repair [$inst getName]]} {

@@ -131,7 +131,8 @@ def main():
     def d_bits(name):
         return patched.cells[name]["connections"]["D"]
 
-    changed = sorted(name for name in state if name in frozen_insts and "D" in patched.cells[name]["connections"]
+    changed = sorted(name for name in state if (name in frozen_insts or name in renamed)
+                     and "D" in patched.cells[name]["connections"]
                      and any(is_tainted(bit) for bit in d_bits(name)))
 
     # cone copy
@@ -213,8 +214,12 @@ def main():
                 continue
             lines.append(f"conn {{{name}}} {pin} {reference(bits[0])}")
         lines.append(f"scan {{{name}}}")
+    # A renamed register is reached through the net its output drives in the frozen database.
     for name in changed:
-        lines.append(f"reconnect {{{name}}} D {reference(d_bits(name)[0])}")
+        if name in renamed:
+            lines.append(f"reconnect_driver {{{renamed[name]}}} D {reference(d_bits(name)[0])}")
+        else:
+            lines.append(f"reconnect {{{name}}} D {reference(d_bits(name)[0])}")
 
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print(f"renamed registers {len(renamed)}")
