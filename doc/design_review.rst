@@ -72,8 +72,10 @@ named by their plusargs (``trk_top``'s bench unless ``trk_band`` is named).
      - medium
      - Each partition clears its 64 channel-state words after reset before it
        raises ``aid_ready``; handover keeps the byte.
-     - ``trk_band`` ``reset``; the blanking change's own bench (not built
-       yet)
+     - ``trk_band`` ``reset``; the ECO's bench (``signoff run
+       signoff/trk_band_eco.toml``), whose runs with no threshold written
+       check dumps equal to the frozen design's, and its gate simulation from
+       random memory contents
    * - R7
      - A 0 shifted through a reset synchronizer's last stage clears the whole
        domain in mid-shift.
@@ -102,7 +104,8 @@ named by their plusargs (``trk_top``'s bench unless ``trk_band`` is named).
        400 cells in the densest region.
      - medium
      - The lane band is held below the average density (about 30%).
-     - tests/check_floorplan.py (lane band density)
+     - tests/check_floorplan.py (lane band density); tests/eco/compare.py
+       (99.4% of the frozen logical cells kept in place after the ECO)
    * - R11
      - An output budget of 70% from the partition's clock pin leaves 2.32 ns
        for a 1.7 ns tree plus clock-to-output.

@@ -222,3 +222,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - whole sign-off run of the routed top
      - SIGNOFF PASS, 30 checks; DRC and LVS clean, IR 0.119%; flat timing +0.027 ns setup, +0.031 ns hold
      - trk_top_9_strip_slew
+   * - both
+     - sign-off from a clean checkout (commit 5fad219)
+     - ``make signoff`` on a fresh clone with an empty build folder
+     - both levels rebuilt to GDS with the same figures as the working build; SIGNOFF PASS at both levels; every own check passes; 2 h 6 min at 10 threads
+     - signoff_clean_checkout

@@ -16,7 +16,9 @@ no detailed-routing marker and streamed to GDS with the four partitions, and
 its whole sign-off run on run 26 (`signoff run signoff/trk_top.toml`) gives
 SIGNOFF PASS with 30 checks passed: setup +0.030 ns and hold +0.041 ns in
 every mode and corner, DRC and LVS clean, IR drop 0.12%. Nothing stands in
-signoff/pending. The pulse-blanking ECO has not been started. The table says
+signoff/pending. `make signoff` from a clean checkout (commit 5fad219)
+rebuilt both levels with the same figures, gave SIGNOFF PASS at both and
+passed every own check (runs/signoff_clean_checkout.rst). The table says
 what has been run.
 
 The RTL is frozen. The last RTL change before the freeze formed the code-error
@@ -90,10 +92,6 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 
 ## Open items
 
-- `make signoff` has not been run from a clean checkout. Its steps were run
-  one by one on run 26's build (GDS, hand-off views, whole sign-off run, then
-  `make final-checks` with flat timing, scan shift simulation, floorplan and
-  electromigration checks, all passing).
 - The top's port-register skew (0.470 ns) and setup slack (+0.030 ns) leave
   little margin for the pulse-blanking ECO.
 - The pulse-blanking ECO is not started.
