@@ -410,6 +410,22 @@ index 1823159..df82d16 100644
        "aid_hold": aid_hold_test("l1");
        "run_ctl": run_control_test("l5");
        "reset": reset_test("l2c");
+diff --git a/tb/trk_top_tb.sv b/tb/trk_top_tb.sv
+index 642683e..340810b 100644
+--- a/tb/trk_top_tb.sv
++++ b/tb/trk_top_tb.sv
+@@ -1697,9 +1697,10 @@ module trk_top_tb;
+       watchdog_cycles = cycle + longint'(last_block + 3) * BLOCK_CYCLES + 100000;
+ 
+       // blanking-threshold bytes of every channel and band, other bytes masked off
++      // Thresholds of 16 and above blank nothing, so tracking goes on as without them.
+       wait_sample((first_tracking_block + 1) * BLOCK_SAMPLES + QUIET_SAMPLE + 200);
+       for (int c = 0; c < 16; c++)
+-        raw_write(c, 3, 8'h10, 4'hF, {$urandom, $urandom});
++        raw_write(c, 3, 8'h10, 4'hF, {24'($urandom), 8'(16 + $urandom_range(239)), $urandom});
+       for (int w = 0; w < 4; w++)
+         raw_write(cut_channel, w, 8'h00, 4'hF, {$urandom, $urandom});
+       raw_write(1, 3, 8'hFF, 4'h0, 64'h0);
 diff --git a/tests/test_model.py b/tests/test_model.py
 index a56f011..a190bc7 100644
 --- a/tests/test_model.py

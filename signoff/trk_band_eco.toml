@@ -15,9 +15,10 @@ start = "build/trk_band/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the partition is placed four times in the frozen top, whose routing meets its pins where they are"
 
-# at least 95% of the frozen cells keep their place
+# At least 95% of the frozen partition's 28,166 logical cells (fill and diodes aside) keep their place.
 [[goal]]
-figure = "frozen_cells_moved"
+figure = "frozen_cells_displaced"
+value = "cells_moved + cells_removed"
 max = 1408
 
 # sample buffers and channel state

@@ -9,7 +9,7 @@ odb = "build/trk_top_eco/6_final.odb"
 gds = "build/trk_top_eco/6_final.gds"
 
 [frozen]
-start = "build/trk_top/6_final.odb"
+start = "build/trk_top/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the ECO lies inside the partition, whose outline, pins and port registers are unchanged"
 

@@ -589,11 +589,57 @@ save_stage eco_grt
 # detailed route, antenna rounds and fill, as in the route stage
 set route_options [list -output_drc $build/reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
+# Each round widens the ratio margin, since the diodes that global routing judges enough can fall
+# short once the wires are laid.
 set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 10
-  detailed_route {*}$route_options
+set violations [check_antennas]
+while {$violations > 0 && $round < 2} {
   incr round
+  repair_antennas $diode_cell -iterations 1 -ratio_margin [expr {10 + 10 * $round}]
+  detailed_route {*}$route_options
+  set violations [check_antennas]
+  utl::info FLW 105 "ECO: antenna round $round leaves $violations nets"
+}
+
+# A diode does not lift the Metal2 limit at an SRAM input, where the router may lay 200 um of Metal2
+# up to the pin. A buffer 35 um below the pin, in the first rows past the halo, leaves the SRAM a
+# short wire and puts the long one on a cell input that the diode rounds protect.
+if {$violations > 0} {
+  check_antennas -report_file $build/reports/eco_antennas_left.txt
+  set handle [open $build/reports/eco_antennas_left.txt]
+  set text [read $handle]
+  close $handle
+  global_route -start_incremental
+  set buffers 0
+  foreach {line inst_name pin_name} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/(\S+) \(RM_} $text] {
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco_antenna_buffer_[incr buffers]]
+    set near_pin [odb::dbNet_create $block eco_antenna_net_$buffers]
+    $iterm disconnect
+    $iterm connect $near_pin
+    [$buffer findITerm X] connect $near_pin
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x [expr {$y - 35 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  lock_frozen
+  legalize
+  unlock_frozen
+  global_route -end_incremental
+  detailed_route {*}$route_options
+  set violations [check_antennas]
+  utl::info FLW 106 "ECO: $buffers buffers at SRAM inputs leave $violations antenna nets"
+  if {$violations > 0} {
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+    detailed_route {*}$route_options
+    set violations [check_antennas]
+  }
 }
 filler_placement $fill_cells
 global_connect

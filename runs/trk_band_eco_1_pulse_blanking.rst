@@ -1,0 +1,123 @@
+Pulse-blanking ECO
+==================
+
+The ECO adds pulse blanking to the frozen partition (doc/interface.rst,
+section Pulse blanking) as a script on its routed database, and the top takes
+the new partition without a change of its own. ``make eco`` runs it:
+``eco/pulse_blanking.patch`` is applied to a copy of the sources, the copy is
+synthesised whole, ``flow/trk_band/eco_edits.py`` derives the netlist edits
+and ``flow/trk_band/eco.tcl`` makes them on ``build/trk_band/6_final.odb``
+(doc/plan.rst, section Pulse-blanking ECO).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 1
+     - blank test on the buffer word ahead of the lanes; each new cell
+       first placed at the mean of its already placed neighbours
+     - setup -20.7 ns after repair at placement; -7.1 ns with the blank flags
+       registered before the count. The first places followed whichever
+       neighbour was placed first, scattered the cones over the band, and
+       repair strung rebuffer chains on them; stopped
+   * - 2
+     - quadratic placement pass of the new cells between the frozen ones
+     - placed -3.3 ns, repaired +0.154 ns; routed and extracted -1.028 ns
+       on 64 paths from the buffer select through the copied select, the
+       test and the zeroing to the lanes' first stage; the resized select
+       register overlapped a locked neighbour (DPL-0033)
+   * - 3
+     - test moved into each lane, on its first-stage sample, zero loaded
+       into the second stage; resized frozen cells left free to legalize
+     - flow report setup +0.316 ns, hold +0.037 ns; sign-off: two SRAM data
+       inputs break the Metal2 antenna rule (ratio 222.7 and 213.9 against
+       200)
+   * - 4
+     - widening diode rounds, then a buffer 35 um below an SRAM input that
+       is still over the rule
+     - two diode rounds leave both nets, the buffers clear them; flow
+       report setup +0.316 ns, hold +0.037 ns
+
+Run 2's miss came from the sample path: the blank test started at the buffer
+word, after the buffer select, whose fanout reaches all 64 sample bits across
+the band, and it ended in a fanout of its own to the eight bits it zeroes.
+
+.. code-block:: text
+
+   Startpoint: u_sequencer.read_select$_DFFE_PN0P_
+   Endpoint: g_lane[3].u_lane.sample_1[0]$_DFF_P_
+      0.52    3.00 ^ u_sequencer.read_select$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)
+      ...     (22 cells of the copied select, test and zeroing)
+      0.43   11.04 v eco_28887/Y (sg13g2_nor2_1)
+            -1.03   slack (VIOLATED)
+
+Testing the sample in the lane's first register keeps the whole test inside
+the lane. It also leaves the frozen sample select and first stage as they
+were, so the ECO removes 162 frozen cells instead of 269.
+
+The antenna rule at the SRAMs' data inputs counts Metal2 alone, and a diode
+does not lift it there. After the ECO's detailed route two write-data nets
+ran about 200 um of Metal2 up to the pin; repair_antennas added diodes that
+global routing judged enough and check_antennas still found both nets.
+
+.. code-block:: text
+
+   Net: net9601
+     Pin:   g_buffer\[0\].u_buffer.u_macro/A_DIN[12] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       Layer: Metal2
+         Cumulative area ratio:  222.67
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+Run 4
+-----
+
+.. code-block:: text
+
+   new registers 42, changed registers 72, copied cells 749
+   [INFO FLW-0095] ECO: 833 cells added
+   [INFO FLW-0096] ECO: 162 dead cells removed
+   [INFO FLW-0099] ECO: 7 clock buffers added, new flops on clock leaves up to 88 um from the leaf driver
+   [INFO FLW-0103] ECO: repair added 104 cells
+   [INFO FLW-0105] ECO: antenna round 2 leaves 2 nets
+   [INFO FLW-0106] ECO: 2 buffers at SRAM inputs leave 0 antenna nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - After the ECO
+   * - Cells from synthesis, without buffers and ties
+     - 21,127 (3,102 flops)
+     - 21,643 (3,144 flops)
+   * - Cells routed, cell area
+     - 28,197, 446,404 um2
+     - 28,993, 455,436 um2
+   * - Utilization (cells and macros over the core)
+     - 54.1%
+     - 54.7%
+   * - Flow report, routed and extracted (slow setup, fast hold)
+     - +0.579 ns, +0.041 ns
+     - +0.316 ns, +0.037 ns
+   * - Outline, rows, pins, macros
+     - 
+     - identical (tests/eco/compare.py)
+   * - Frozen logical cells kept in place
+     - 
+     - 28,004 of 28,166 (99.43%); 0 moved, 162 removed, 946 added
+   * - Top timing with the new views (func, slow setup, fast hold)
+     - +0.030 ns, +0.041 ns
+     - +0.030 ns, +0.041 ns
+
+The 42 new registers are the threshold (8), the two count-enable delays, the
+eight lanes' blank flags, the count (8) and the dump buffer's two count
+entries (16). The 72 changed frozen registers are the lanes' second-stage
+samples (64) and bits 23:16 of the dump output register. Synthesis named 67
+registers differently this time; 64 of them are the second-stage samples,
+which synthesis now maps with a synchronous clear, and each is found through
+the net its output drives.
