@@ -316,11 +316,17 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(BAND_ECO)/6_final.gds $(STAMPS)
 	$(call top_gds,$(TOP_ECO),$(BAND_ECO))
 	tail -1 $(TOP_ECO)/logs/6_gds.log
 
+# the partition after the ECO, its added cells highlighted
+picture-band-eco: $(BAND_ECO)/6_final.odb
+	PICTURE_ODB=$(BAND_ECO)/6_final.odb PICTURE_OUT=$(abspath $(BAND_ECO))/reports/picture.png PICTURE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/trk_band/eco_picture.tcl > $(BAND_ECO)/logs/picture.log 2>&1
+	klayout -b -r flow/common/palette.py -rd source=$(BAND_ECO)/reports/picture.png -rd target=runs/trk_band_eco_cells.png
+
 # checks after the ECO: the comparison with the frozen partition, scan, flat timing, supply grid
 # current, floorplan and the simulation checks on the patched RTL
 EM_ECO_RUN ?= $(BUILD)/signoff/trk_band_eco
 EM_TOP_ECO_RUN ?= $(BUILD)/signoff/trk_top_eco
-.PHONY: eco-checks eco-compare eco-compare-selftest
+.PHONY: eco-checks eco-compare eco-compare-selftest picture-band-eco
 eco-checks: eco-compare eco-compare-selftest
 	$(BAND_ECO_ENV) $(PYTHON) tests/check_floorplan.py --block trk_band --eco --odb $(BAND_ECO)/6_final.odb
 	$(PYTHON) tests/check_em.py --odb $(BAND_ECO)/6_final.odb --lef $(KIT_VIEWS)/lef/sg13g2_tech.lef \
@@ -329,11 +335,8 @@ eco-checks: eco-compare eco-compare-selftest
 	  $(EM_TOP_ECO_RUN)/ir/VDD.current.csv $(EM_TOP_ECO_RUN)/ir/VSS.current.csv
 	bash tests/scan/run.sh trk_band $(BAND_ECO)/6_final.odb
 	bash tests/scan/run.sh trk_top $(TOP_ECO)/6_final.odb $(BAND_ECO)/6_final.odb
-	$(PYTHON) tests/flat_timing/run.py trk_band --netlist $(BAND_ECO)/6_final.v --spef $(BAND_ECO)/6_final_{corner}.spef \
-	  --out $(BUILD)/flat_timing_eco
-	$(PYTHON) tests/flat_timing/run.py trk_top --netlist $(TOP_ECO)/6_final.v --spef $(TOP_ECO)/6_final_{corner}.spef \
-	  --partition trk_band $(BAND_ECO)/6_final.v $(BAND_ECO)/6_final_{corner}.spef u_band1 u_band2 u_band3 u_band4 \
-	  --out $(BUILD)/flat_timing_eco
+	$(PYTHON) tests/flat_timing/run.py trk_band --eco --build $(BUILD) --out $(BUILD)/flat_timing_eco
+	$(PYTHON) tests/flat_timing/run.py trk_top --eco --build $(BUILD) --out $(BUILD)/flat_timing_eco
 	XCHECK_FILES="$(call rtl_files_at,$(BAND_ECO)/trk_band.json)" bash tests/xcheck/run_band.sh
 	XCHECK_FILES="$(call rtl_files_at,$(BAND_ECO)/trk_top.json)" bash tests/xcheck/run_top.sh
 	DESIGN_JSON=$(BAND_ECO)/trk_top.json bash tests/monitor/run.sh

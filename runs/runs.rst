@@ -227,3 +227,23 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - ``make signoff`` on a fresh clone with an empty build folder
      - both levels rebuilt to GDS with the same figures as the working build; SIGNOFF PASS at both levels; every own check passes; 2 h 6 min at 10 threads
      - signoff_clean_checkout
+   * - trk_band
+     - ECO 1
+     - blank test on the buffer word, first places at the mean of placed neighbours
+     - placed setup -20.7 ns after repair, -7.1 ns with the flags registered; stopped
+     - trk_band_eco_1_pulse_blanking
+   * - trk_band
+     - ECO 2
+     - quadratic placement pass of the new cells
+     - placed +0.154 ns after repair; routed -1.028 ns on the select-to-lane paths; DPL-0033 on a resized frozen register
+     - trk_band_eco_1_pulse_blanking
+   * - trk_band
+     - ECO 3
+     - blank test inside each lane, on its first-stage sample
+     - routed +0.316 ns, hold +0.037 ns; sign-off: 2 antenna nets at SRAM data inputs
+     - trk_band_eco_1_pulse_blanking
+   * - trk_band
+     - ECO 4
+     - widening diode rounds, then buffers beside SRAM inputs still over the rule
+     - routed +0.316 ns; 0 markers, 0 antenna nets; 99.43% of frozen logical cells in place; SIGNOFF PASS (trk_band_eco); top flat timing +0.027 ns, +0.033 ns
+     - trk_band_eco_1_pulse_blanking

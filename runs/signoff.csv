@@ -12,6 +12,20 @@ trk_band,setup_slack_ns,0.545456
 trk_band,synth_cells,22418
 trk_band,timed_endpoints,13482
 trk_band,wire_length_um,1.57863e+06
+trk_band_eco,bench_replay_cycles,9182
+trk_band_eco,cell_area_um2,455436
+trk_band_eco,core_area_um2,1.47438e+06
+trk_band_eco,die_area_um2,1.53431e+06
+trk_band_eco,excepted_endpoints,0
+trk_band_eco,exceptions,4
+trk_band_eco,frozen_cells_displaced,162
+trk_band_eco,hold_slack_ns,0.045926
+trk_band_eco,period_ns,8.574
+trk_band_eco,power_mw,32.1506
+trk_band_eco,setup_slack_ns,0.316183
+trk_band_eco,synth_cells,22935
+trk_band_eco,timed_endpoints,13650
+trk_band_eco,wire_length_um,1.68284e+06
 trk_top,bench_aiding_cycles,39
 trk_top,bench_replay_cycles,9230
 trk_top,cell_area_um2,580771

@@ -121,3 +121,46 @@ samples (64) and bits 23:16 of the dump output register. Synthesis named 67
 registers differently this time; 64 of them are the second-stage samples,
 which synthesis now maps with a synchronous clear, and each is found through
 the net its output drives.
+
+Sign-off
+--------
+
+The partition's whole sign-off run after the ECO
+(``signoff run signoff/trk_band_eco.toml -j 5 --record``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1200 s
+   PASS  goals        2 of 2 items passed
+   figures: ... setup_slack_ns=0.31618 hold_slack_ns=0.045926 ... frozen_cells_displaced=162
+   SIGNOFF PASS trk_band_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+IR drop is 0.269% (3.2 mV), clock skew 0.327 ns, port-register skew 0.133 ns,
+power 32.2 mW against 32.1 mW frozen. The frozen table holds ports, pins, pin
+order and outline, and the goal holds moved and removed frozen cells to 1,408
+(5% of 28,166).
+
+The top's gate simulation from a second random seed failed once on the ECO
+partition, in the register test of the top bench:
+
+.. code-block:: text
+
+   BENCH FAIL registers: record 52 is 0x54180004769d (type 1 sat 5 block 6 band 1 value 0x0004769d),
+   expected 0x54180004b965
+
+That test writes random bytes to every channel's threshold and expects
+tracking to go on unchanged, which held while the byte was reserved. With the
+ECO a byte below 16 blanks samples, so the patched bench writes thresholds of
+16 and above, which blank nothing by the specification. The RTL bench had
+passed only because its first seed drew large bytes.
+
+The project's own checks on the ECO layouts: every scan chain of both levels
+shifts exactly its length (partition chains of 792, 802, 776 and 774 flops, and top chains of 4,029 to 4,141 flops plus the 79-flop
+``reg_clk`` chain); the four-state checks and the loop
+monitor pass on the patched RTL; the EM check passes on the partition
+(305,582 segments); the floorplan check passes with its ECO bound on
+utilization (54.7% against 56%; the frozen bound of 54.5% fails, as it
+should); the comparison's self-test fails each damaged copy.

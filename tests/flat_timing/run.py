@@ -32,6 +32,17 @@ PRESETS = {
     },
 }
 
+# the same after the pulse-blanking ECO: the top's own layout is frozen, the partition's is new
+ECO_PRESETS = {
+    "trk_top": dict(PRESETS["trk_top"], netlist="{build}/trk_top_eco/6_final.v",
+                    spef="{build}/trk_top_eco/6_final_{corner}.spef",
+                    partitions=[["trk_band", "{build}/trk_band_eco/6_final.v",
+                                 "{build}/trk_band_eco/6_final_{corner}.spef",
+                                 "u_band1", "u_band2", "u_band3", "u_band4"]]),
+    "trk_band": dict(PRESETS["trk_band"], netlist="{build}/trk_band_eco/6_final.v",
+                     spef="{build}/trk_band_eco/6_final_{corner}.spef"),
+}
+
 # sections of session.tcl's log, in order
 SETUP_SECTIONS = ["libraries", "netlists", "parasitics", "constraints"]
 
@@ -534,6 +545,7 @@ def main():
     parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"),
                         help="replaces the default modes")
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
+    parser.add_argument("--eco", action="store_true", help="default inputs after the pulse-blanking ECO")
     parser.add_argument("--build", default="build", help="build folder of the default inputs (default build)")
     parser.add_argument("--out", default="build/flat_timing", help="output folder (default build/flat_timing)")
     parser.add_argument("--jobs", type=int, default=3, help=f"sessions at a time, 1 to {MAX_JOBS}")
@@ -548,7 +560,8 @@ def main():
             print(f"FLAT TIMING FAIL: {reason}")
         sys.exit(1)
 
-    preset = PRESETS.get(args.design, {})
+    presets = ECO_PRESETS if args.eco else PRESETS
+    preset = presets.get(args.design, {})
     build = args.build.rstrip("/")
     netlist = args.netlist or preset.get("netlist", "").replace("{build}", build)
     spef = args.spef or preset.get("spef", "").replace("{build}", build)
@@ -645,7 +658,7 @@ def main():
     if problems:
         fail(problems)
     overridden = args.netlist or args.spef or args.partition or args.no_partitions or args.mode
-    complete = args.design in PRESETS and not overridden and set(args.corners) == set(CORNERS)
+    complete = args.design in presets and not overridden and set(args.corners) == set(CORNERS)
     if not complete:
         print(f"FLAT TIMING PARTIAL: {len(runs)} clean sessions, short of every mode and corner ({out / 'summary.txt'})")
         sys.exit(2)

@@ -21,6 +21,17 @@ rebuilt both levels with the same figures, gave SIGNOFF PASS at both and
 passed every own check (runs/signoff_clean_checkout.rst). The table says
 what has been run.
 
+The pulse-blanking ECO for the L5 and E5 bands (doc/interface.rst, section
+Pulse blanking) is made as a script on the frozen partition's routed database,
+with its RTL and bench change as a patch in eco/ that make applies to a copy
+(`make eco`). The partition keeps its outline and pins, 99.4% of its frozen
+logical cells keep their place, and its sign-off run
+(`signoff run signoff/trk_band_eco.toml`) gives SIGNOFF PASS. The top keeps
+its frozen database and takes the new partition; its sign-off run after the
+ECO is recorded below (runs/trk_band_eco_1_pulse_blanking.rst).
+
+![trk_band after the ECO, added cells in green](runs/trk_band_eco_cells.png)
+
 The RTL is frozen. The last RTL change before the freeze formed the code-error
 sums ahead of the iono select (commit b954960), and the top meets setup and
 hold in runs 25 and 26 with no RTL change after it. An RTL change now needs a
@@ -52,6 +63,10 @@ derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 | DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 108,695 instances and 34,702 nets | sign-off runs; top run 26 |
 | Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants`; top sign-off run 26 |
 | Coverage | 90% lines and branches | partition 100%; top 98.4% of lines and 96.9% of branches | `signoff --only coverage`; top sign-off run 26 |
+| ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition | tests/eco/compare.py (`make eco-compare`), ECO run 4 |
+| ECO: placement kept | at least 95% of the partition's instances | 28,004 of 28,166 frozen logical cells (99.43%): 0 moved, 162 removed; 946 added | tests/eco/compare.py and sign-off `frozen`, ECO run 4 |
+| ECO: partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.316 ns, hold +0.046 ns, DRC and LVS clean, IR 0.269%, mutants 27/30 and 18/20, coverage 100% | `signoff run signoff/trk_band_eco.toml --record`, ECO run 4 |
+| ECO: flat timing | no negative slack | top with the ECO partitions: setup +0.027 ns, hold +0.033 ns; partition alone +0.316 ns, +0.046 ns | `tests/flat_timing/run.py --eco`, ECO run 4 |
 | Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: SIGNOFF PASS, 30 checks (runs/signoff.csv) | `signoff run signoff/trk_top.toml --record`, top run 26; runs/trk_top_9_strip_slew.rst |
 
 Top run 26 is the flow at commit c5279a3, run 25 the flow at fa4710b and run
@@ -93,8 +108,7 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 ## Open items
 
 - The top's port-register skew (0.470 ns) and setup slack (+0.030 ns) leave
-  little margin for the pulse-blanking ECO.
-- The pulse-blanking ECO is not started.
+  little margin; the ECO left both unchanged.
 - L2C's carrier phase can sit near the Costas discriminator's null for many
   blocks (top_phase channel 2 ends at 0.23 cycle), and an L2C code error left
   when L5 joins decays slowly, because the 1/S_b^2 weights give L2C's own
