@@ -211,6 +211,7 @@ handoff: $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(TOP)/6_final.gds $(
 	  block=trk_$$level; source=$(BUILD)/$$block; out=$(HANDOFF)/$$block; mkdir -p $$out; \
 	  cp $$source/6_final.gds $$out/$$block.gds; \
 	  cp $$source/6_final.v $$out/$$block.v; \
+	  cp $$source/6_final.odb $$out/$$block.odb; \
 	  cp $$source/abstract/$$block.lef $$out/$$block.lef; \
 	  for corner in slow typ fast; do \
 	    cp $$source/abstract/$${block}_$$corner.lib $$out/; \
@@ -322,6 +323,38 @@ picture-band-eco: $(BAND_ECO)/6_final.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui flow/trk_band/eco_picture.tcl > $(BAND_ECO)/logs/picture.log 2>&1
 	klayout -b -r flow/common/palette.py -rd source=$(BAND_ECO)/reports/picture.png -rd target=runs/trk_band_eco_cells.png
 
+# hand-off views after the ECO, made as the frozen ones
+HANDOFF_ECO := $(BUILD)/handoff_eco
+.PHONY: handoff-eco
+$(TOP_ECO)/abstract/trk_top.lef: $(TOP_ECO)/6_final.odb $(STAMPS)/top_abstract.sum
+	mkdir -p $(TOP_ECO)/abstract
+	for corner in fast typ slow; do \
+	  $(TOP_ECO_ENV) VIEW_DIR=$(abspath $(TOP_ECO))/abstract SOURCE_STAGE=6_final VIEW_CORNER=$$corner \
+	    $(call run_openroad,$(TOP_ECO),abstract_$$corner,abstract) || exit 1; \
+	done
+
+handoff-eco: $(BAND_ECO)/6_final.gds $(BAND_ECO)/abstract/trk_band.lef $(TOP_ECO)/6_final.gds $(TOP_ECO)/abstract/trk_top.lef
+	rm -rf $(HANDOFF_ECO)
+	for level in band top; do \
+	  block=trk_$$level; source=$(BUILD)/$${block}_eco; out=$(HANDOFF_ECO)/$$block; mkdir -p $$out; \
+	  cp $$source/6_final.gds $$out/$$block.gds; \
+	  cp $$source/6_final.v $$out/$$block.v; \
+	  cp $$source/6_final.odb $$out/$$block.odb; \
+	  cp $$source/6_final.odb $$out/$$block.odb; \
+	  cp $$source/abstract/$$block.lef $$out/$$block.lef; \
+	  for corner in slow typ fast; do \
+	    cp $$source/abstract/$${block}_$$corner.lib $$out/; \
+	    cp $$source/6_final_$$corner.spef $$out/$${block}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    BLOCK=$$block BUILD_DIR=$(abspath $(BUILD))/$${block}_eco ABSTRACT_DIR=$(abspath $(BAND_ECO))/abstract SDC_MODE=$$mode \
+	      SDC_OUT=$(abspath $(HANDOFF_ECO))/$$block/$${block}_$$mode.sdc \
+	      $(call run_openroad,$$source,constraints_$$mode,constraints) || exit 1; \
+	  done; \
+	done
+	cd $(HANDOFF_ECO) && sha256sum */* > manifest.sha256
+	cat $(HANDOFF_ECO)/manifest.sha256
+
 # checks after the ECO: the comparison with the frozen partition, scan, flat timing, supply grid
 # current, floorplan and the simulation checks on the patched RTL
 EM_ECO_RUN ?= $(BUILD)/signoff/trk_band_eco
@@ -355,7 +388,7 @@ eco-compare-selftest:
 SO_DIR := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: handoff eco
+signoff: handoff eco handoff-eco
 	signoff run signoff/trk_band.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top $(SIGNOFF_ARGS)
 	$(MAKE) final-checks

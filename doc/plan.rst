@@ -728,7 +728,11 @@ rebuilds them. The ECO is applied in four steps, all driven by make:
    flops on the nearest clock leaf with room (or on a copy of the nearest
    leaf buffer) and puts them into the nearest scan chain. Frozen cells are
    locked while the new ones are legalized. Repair runs on the new paths,
-   and the changed nets are routed again with the rest of the wiring kept.
+   and the changed nets are routed again; the router starts from the frozen
+   wiring of the other nets and may move some of it.
+   An SRAM data input that still breaks the Metal2 antenna rule after the
+   diode rounds gets a buffer just outside the SRAM's halo, since a diode
+   does not lift the Metal2 limit there.
 4. The partition's final stage, GDS and timing views are made as for the
    frozen partition. The top keeps its frozen database and is timed and
    signed off with the new views (``flow/trk_top/eco.tcl``).
