@@ -340,7 +340,6 @@ handoff-eco: $(BAND_ECO)/6_final.gds $(BAND_ECO)/abstract/trk_band.lef $(TOP_ECO
 	  cp $$source/6_final.gds $$out/$$block.gds; \
 	  cp $$source/6_final.v $$out/$$block.v; \
 	  cp $$source/6_final.odb $$out/$$block.odb; \
-	  cp $$source/6_final.odb $$out/$$block.odb; \
 	  cp $$source/abstract/$$block.lef $$out/$$block.lef; \
 	  for corner in slow typ fast; do \
 	    cp $$source/abstract/$${block}_$$corner.lib $$out/; \
