@@ -247,3 +247,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - widening diode rounds, then buffers beside SRAM inputs still over the rule
      - routed +0.316 ns; 0 markers, 0 antenna nets; 99.43% of frozen logical cells in place; SIGNOFF PASS (trk_band_eco); top flat timing +0.027 ns, +0.033 ns
      - trk_band_eco_1_pulse_blanking
+   * - trk_top
+     - ECO 4 sign-off
+     - frozen top with the ECO partition's views and layout
+     - SIGNOFF PASS, 31 checks; netlist, clock tree and placement as frozen; setup +0.030 ns, hold +0.041 ns; DRC and LVS clean
+     - trk_band_eco_1_pulse_blanking

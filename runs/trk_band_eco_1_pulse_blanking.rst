@@ -164,3 +164,22 @@ monitor pass on the patched RTL; the EM check passes on the partition
 (305,582 segments); the floorplan check passes with its ECO bound on
 utilization (54.7% against 56%; the frozen bound of 54.5% fails, as it
 should); the comparison's self-test fails each damaged copy.
+
+The top's whole sign-off run after the ECO
+(``signoff run signoff/trk_top_eco.toml -j 12 --record``), with the frozen
+table taken from the frozen top's DEF (its database is carried over
+unchanged, and the check refuses a start that is the final layout itself):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  gatesim      16 of 16 items passed
+   PASS  lvs          12 of 12 items passed, 936 s
+   PASS  drc          3 of 3 items passed, 2510 s
+   figures: ... power_mw=148.63 period_ns=8.574 setup_slack_ns=0.030291 hold_slack_ns=0.040661 ...
+   SIGNOFF PASS trk_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Port-register skew stays at 0.470 ns and clock slew at 54 ps; IR drop is
+0.119%, and the EM check passes (437,204 segments). A first top run failed
+LVS only because it started before the ECO partition's own run had passed:
+the check wants the partition's layout signed off first.

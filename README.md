@@ -27,8 +27,10 @@ with its RTL and bench change as a patch in eco/ that make applies to a copy
 (`make eco`). The partition keeps its outline and pins, 99.4% of its frozen
 logical cells keep their place, and its sign-off run
 (`signoff run signoff/trk_band_eco.toml`) gives SIGNOFF PASS. The top keeps
-its frozen database and takes the new partition; its sign-off run after the
-ECO is recorded below (runs/trk_band_eco_1_pulse_blanking.rst).
+its frozen database and takes the new partition, and its sign-off run after
+the ECO (`signoff run signoff/trk_top_eco.toml`) gives SIGNOFF PASS with 31
+checks, the frozen table among them: setup +0.030 ns, hold +0.041 ns, DRC and
+LVS clean (runs/trk_band_eco_1_pulse_blanking.rst).
 
 ![trk_band after the ECO, added cells in green](runs/trk_band_eco_cells.png)
 
@@ -66,8 +68,9 @@ derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 | ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition | tests/eco/compare.py (`make eco-compare`), ECO run 4 |
 | ECO: placement kept | at least 95% of the partition's instances | 28,004 of 28,166 frozen logical cells (99.43%): 0 moved, 162 removed; 946 added | tests/eco/compare.py and sign-off `frozen`, ECO run 4 |
 | ECO: partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.316 ns, hold +0.046 ns, DRC and LVS clean, IR 0.269%, mutants 27/30 and 18/20, coverage 100% | `signoff run signoff/trk_band_eco.toml --record`, ECO run 4 |
+| ECO: top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks: netlist, clock tree and placement as frozen; setup +0.030 ns, hold +0.041 ns, port-register skew 0.470 ns, clock slew 54 ps, DRC and LVS clean, IR 0.119%, mutants 26/30 and 17/20, coverage 98.5% and 96.6% | `signoff run signoff/trk_top_eco.toml --record`, ECO run 4 |
 | ECO: flat timing | no negative slack | top with the ECO partitions: setup +0.027 ns, hold +0.033 ns; partition alone +0.316 ns, +0.046 ns | `tests/flat_timing/run.py --eco`, ECO run 4 |
-| Sign-off | SIGNOFF PASS at both levels | trk_band: SIGNOFF PASS; trk_top: SIGNOFF PASS, 30 checks (runs/signoff.csv) | `signoff run signoff/trk_top.toml --record`, top run 26; runs/trk_top_9_strip_slew.rst |
+| Sign-off | SIGNOFF PASS at both levels, frozen and after the ECO | trk_band: SIGNOFF PASS; trk_top: SIGNOFF PASS, 30 checks; trk_band_eco and trk_top_eco: SIGNOFF PASS (runs/signoff.csv) | `signoff run ... --record`: top run 26 (runs/trk_top_9_strip_slew.rst); ECO run 4 (runs/trk_band_eco_1_pulse_blanking.rst) |
 
 Top run 26 is the flow at commit c5279a3, run 25 the flow at fa4710b and run
 24 the flow at e41d1ce. Run 23b had fa4710b's settings, whose repair round
