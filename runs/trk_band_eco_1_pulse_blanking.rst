@@ -183,3 +183,17 @@ Port-register skew stays at 0.470 ns and clock slew at 54 ps; IR drop is
 0.119%, and the EM check passes (437,204 segments). A first top run failed
 LVS only because it started before the ECO partition's own run had passed:
 the check wants the partition's layout signed off first.
+
+``make eco-checks`` then ran as one target on these layouts and passed: the
+comparison and its self-test, the floorplan check, the EM check of both
+levels, scan shift of both levels, flat timing of both levels, the four-state
+checks and the loop monitor.
+
+The top's mutants score 26 of 30 and 17 of 20 (frozen 27 and 17, limits 26
+and 14). One survivor is new: bit 2 of the blanker's lane sum held at 1. The
+count reaches no output of the top, whose dump receiver drops the header's
+spare byte, and the top bench writes no threshold that blanks, so no top-level
+test can see it. The partition bench checks the count in every dump of the
+blanking case, and the partition's mutant run found no survivor in
+``trk_blanker``. Whether the top should pass the count on (a status register
+or the measurement records) is left to the requirements; it is not asked for.

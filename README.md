@@ -110,6 +110,13 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 
 ## Open items
 
+- `make signoff` includes the ECO since the clean-checkout run of 5fad219.
+  Its ECO steps (`make eco`, `make handoff-eco`, both ECO sign-off runs and
+  `make eco-checks`) were run one by one on the working build, not yet as one
+  run from a clean checkout.
+- The blanked count reaches no output of the top (its dump receiver drops
+  the header's spare byte), so only the partition bench checks it; a top
+  mutant of the count survives for that reason.
 - The top's port-register skew (0.470 ns) and setup slack (+0.030 ns) leave
   little margin; the ECO left both unchanged.
 - L2C's carrier phase can sit near the Costas discriminator's null for many
