@@ -37,7 +37,8 @@ LVS clean (runs/trk_band_eco_1_pulse_blanking.rst).
 The RTL is frozen. The last RTL change before the freeze formed the code-error
 sums ahead of the iono select (commit b954960), and the top meets setup and
 hold in runs 25 and 26 with no RTL change after it. An RTL change now needs a
-reason from a report, a review or a failing test, named in its commit. The outline was
+reason from a report, a review or a failing test, named in its commit. The
+ECO leaves rtl/ as it is; its change is the patch. The outline was
 derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 778.68 um at 54.1% utilization, the top 4,001.28 x 2,007.18 um (1.99:1).
 
@@ -65,7 +66,7 @@ derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
 | DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 108,695 instances and 34,702 nets | sign-off runs; top run 26 |
 | Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants`; top sign-off run 26 |
 | Coverage | 90% lines and branches | partition 100%; top 98.4% of lines and 96.9% of branches | `signoff --only coverage`; top sign-off run 26 |
-| ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition | tests/eco/compare.py (`make eco-compare`), ECO run 4 |
+| ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition; utilization 54.7% (frozen 54.1%) | tests/eco/compare.py (`make eco-compare`), ECO run 4 |
 | ECO: placement kept | at least 95% of the partition's instances | 28,004 of 28,166 frozen logical cells (99.43%): 0 moved, 162 removed; 946 added | tests/eco/compare.py and sign-off `frozen`, ECO run 4 |
 | ECO: partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.316 ns, hold +0.046 ns, DRC and LVS clean, IR 0.269%, mutants 27/30 and 18/20, coverage 100% | `signoff run signoff/trk_band_eco.toml --record`, ECO run 4 |
 | ECO: top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks: netlist, clock tree and placement as frozen; setup +0.030 ns, hold +0.041 ns, port-register skew 0.470 ns, clock slew 54 ps, DRC and LVS clean, IR 0.119%, mutants 26/30 and 17/20, coverage 98.5% and 96.6% | `signoff run signoff/trk_top_eco.toml --record`, ECO run 4 |
