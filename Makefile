@@ -223,8 +223,8 @@ handoff: $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(TOP)/6_final.gds $(
 	      $(call run_openroad,$$source,constraints_$$mode,constraints) || exit 1; \
 	  done; \
 	done
-	cd $(HANDOFF) && sha256sum */* > manifest.sha256
-	cat $(HANDOFF)/manifest.sha256
+	$(PYTHON) flow/common/manifest.py $(HANDOFF) --target handoff
+	cat $(HANDOFF)/manifest.txt
 
 # placed top for the run records
 picture-top: $(TOP)/4_place.odb flow/trk_top/picture.py
@@ -351,8 +351,8 @@ handoff-eco: $(BAND_ECO)/6_final.gds $(BAND_ECO)/abstract/trk_band.lef $(TOP_ECO
 	      $(call run_openroad,$$source,constraints_$$mode,constraints) || exit 1; \
 	  done; \
 	done
-	cd $(HANDOFF_ECO) && sha256sum */* > manifest.sha256
-	cat $(HANDOFF_ECO)/manifest.sha256
+	$(PYTHON) flow/common/manifest.py $(HANDOFF_ECO) --target handoff-eco
+	cat $(HANDOFF_ECO)/manifest.txt
 
 # checks after the ECO: the comparison with the frozen partition, scan, flat timing, supply grid
 # current, floorplan and the simulation checks on the patched RTL
@@ -385,8 +385,12 @@ eco-compare-selftest:
 # sign-off run of each level, partition first, then the project's own checks on the final layouts,
 # frozen and after the ECO.
 SO_DIR := $(BUILD)/signoff
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; make release applies the
+# release bars to all four runs, under which nothing may stand open
 SIGNOFF_ARGS ?=
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 signoff: handoff eco handoff-eco
 	signoff run signoff/trk_band.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top $(SIGNOFF_ARGS)

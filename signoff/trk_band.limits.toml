@@ -31,3 +31,8 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_replay_cycles"
 max = 12288
+
+# outline at RTL freeze, 1,970.40 x 778.68 um, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1535000

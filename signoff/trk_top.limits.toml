@@ -88,3 +88,8 @@ max = 56
 [[goal]]
 figure = "bench_replay_cycles"
 max = 12288
+
+# outline at RTL freeze, 4,001.28 x 2,007.18 um, near 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 8035000
