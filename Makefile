@@ -354,6 +354,26 @@ handoff-eco: $(BAND_ECO)/6_final.gds $(BAND_ECO)/abstract/trk_band.lef $(TOP_ECO
 	$(PYTHON) flow/common/manifest.py $(HANDOFF_ECO) --target handoff-eco
 	cat $(HANDOFF_ECO)/manifest.txt
 
+# Clock insertion and port-register spread of the routed levels at each corner, one session a
+# corner, and at the slow corner the 20 worst setup endpoints; then the size as placed.
+.PHONY: clock-reports size-report
+clock_report = $(1) VIEW_CORNER=$(3) REPORT_OUT=$(abspath $(2))/reports/clock_$(3).txt \
+  REPORT_PATHS=$(if $(filter slow,$(3)),20,0) $(call run_openroad,$(2),clock_$(3),clock_report)
+clock-reports:
+	for corner in slow typ fast; do \
+	  $(call clock_report,$(BAND_ENV),$(BAND),$$corner) || exit 1; \
+	  $(call clock_report,$(TOP_ENV),$(TOP),$$corner) || exit 1; \
+	  $(call clock_report,$(BAND_ECO_ENV),$(BAND_ECO),$$corner) || exit 1; \
+	  $(call clock_report,$(TOP_ECO_ENV),$(TOP_ECO),$$corner) || exit 1; \
+	done
+
+size-report:
+	$(OPENROAD) -python -no_splash -exit flow/common/count_cells.py --band $(BAND)/6_final.odb --top $(TOP)/6_final.odb \
+	  --label frozen --out $(BUILD)/size_frozen.txt > /dev/null
+	$(OPENROAD) -python -no_splash -exit flow/common/count_cells.py --band $(BAND_ECO)/6_final.odb --top $(TOP_ECO)/6_final.odb \
+	  --label "after the ECO" --out $(BUILD)/size_eco.txt > /dev/null
+	cat $(BUILD)/size_frozen.txt $(BUILD)/size_eco.txt
+
 # checks after the ECO: the comparison with the frozen partition, scan, flat timing, supply grid
 # current, floorplan and the simulation checks on the patched RTL
 EM_ECO_RUN ?= $(BUILD)/signoff/trk_band_eco
