@@ -637,8 +637,8 @@ stays fixed through the pulse-blanking ECO.
      - 16,000, about 320,000 um2 after scan, tree and repair
      - 13,000, about 260,000 um2
    * - Cells, measured
-     - 446,404 um2 routed (21,127 cells from synthesis without buffers)
-     - 581,287 um2 routed (23,510 cells from synthesis without buffers)
+     - 28,166 placed, 446,404 um2 routed (21,127 cells from synthesis without buffers)
+     - 34,153 placed, 581,287 um2 routed (23,510 cells from synthesis without buffers)
    * - Core
      - 1,950 x 756 um (200 rows), 54.1% utilization routed
      - 3,981.12 x 1,984.50 um, the strip 385.56 um high
@@ -654,6 +654,76 @@ beside its two SRAMs. The routed top fills 7.9 mm2 of core with the four
 partitions, the SRAMs and 581,287 um2 of cells.
 
 Utilization counts cells and macros over the core.
+
+Size as placed
+~~~~~~~~~~~~~~
+
+The requirements estimate 16,000 cells per partition and 13,000 of the top's
+own, about 77,000 for the subsystem with 14 SRAMs. Counted on the final
+layouts (flow/common/count_cells.py, ``make size-report``), the frozen
+subsystem places 146,817 cells and 14 SRAMs. Fill, decap and antenna diodes
+are left out of every figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Partition
+     - Four partitions
+     - Top's own
+     - Subsystem
+   * - Registers and clock gates
+     - 3,105
+     - 12,420
+     - 3,846
+     - 16,266
+   * - Other logic gates
+     - 18,018
+     - 72,072
+     - 19,657
+     - 91,729
+   * - Tie cells
+     - 3,623
+     - 14,492
+     - 2,956
+     - 17,448
+   * - Buffers (synthesis and repair)
+     - 2,504
+     - 10,016
+     - 4,521
+     - 14,537
+   * - Clock tree
+     - 752
+     - 3,008
+     - 1,316
+     - 4,324
+   * - Hold cells
+     - 164
+     - 656
+     - 1,857
+     - 2,513
+   * - Placed
+     - 28,166
+     - 112,664
+     - 34,153
+     - 146,817
+
+Registers and logic gates alone come to 21,123 per partition and 23,503 in the
+top, 107,995 for the subsystem, 40% over the estimate. After the
+pulse-blanking ECO the partition has 21,789 of them and places 28,950 cells,
+and the subsystem places 149,953.
+
+The partition is larger than estimated because it keeps ``LANES`` = 8. The
+first synthesis gave 19,642 cells at eight lanes, and six lanes would have
+come near 16,500, but a channel would then take 683 cycles of data and leave
+about 300 cycles of the block's margin, and the replay reads one 64-bit word
+of eight samples a cycle, which six lanes could only take behind a
+realignment buffer (runs/trk_band_0_first_synthesis.rst). Every register of
+the kit has a reset pin, so a register without a reset gets a tie cell on
+it: 2,924 of the partition's 3,623 ties hold a reset pin high. The top's 3,846 registers are
+mostly the estimator (1,226), the four dump receivers (806), the handover
+unit (481) and the four aiding links (360). Its synthesis is flat, so its
+gates are not counted by unit.
 
 Power grid
 ----------
