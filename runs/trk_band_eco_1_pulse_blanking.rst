@@ -122,6 +122,17 @@ registers differently this time; 64 of them are the second-stage samples,
 which synthesis now maps with a synchronous clear, and each is found through
 the net its output drives.
 
+Of the 162 removed frozen cells, 98 are the partition's clock-tree load
+cells (``clkload*``, 75 inverters and 23 buffers) and 64 are gates of the
+replaced logic. The load cells' outputs are unconnected by design, so the
+dead-logic sweep in flow/trk_band/eco.tcl took them as dead. Found after the
+run by counting the layouts (flow/common/count_cells.py); the partition's
+register clock arrival at the slow corner moved from 2.347 to 2.354 ns on the
+mean and its spread from 0.331 to 0.343 ns (flow/common/clock_report.tcl),
+and sign-off passes. The sweep should skip cells whose outputs were already
+unconnected in the frozen database; that changes the ECO layout, so it is
+left for the next ECO round with a new sign-off record.
+
 Sign-off
 --------
 
