@@ -24,10 +24,28 @@ if {[file exists $build/${stage}_$corner.spef]} {
 
 write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
 # The bloated abstract turns every occupied layer into one obstruction. On the supply layer the
-# block holds nothing but its straps, which are pins and keep the top's router off by themselves,
-# so that layer's obstruction is dropped: the top routes over the block between the straps.
+# block holds nothing but its straps, which are pins and keep the next level's router off by
+# themselves, so that layer's obstruction is dropped: the level above routes over the block between
+# the straps and joins its grid to them.
 if {$corner eq "slow"} {
-  set supply_layer [expr {[info exists supply_strap_layer] ? $supply_strap_layer : ""}]
+  set supply_layers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend supply_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set supply_layers [lsort -unique $supply_layers]
+  if {[llength $supply_layers] != 1} {
+    utl::error FLW 83 "expected the supply pins on one layer, found '$supply_layers'"
+  }
+  set supply_layer [lindex $supply_layers 0]
+  if {[info exists supply_strap_layer] && $supply_strap_layer ne $supply_layer} {
+    utl::error FLW 84 "supply pins on $supply_layer, but the straps are set on $supply_strap_layer"
+  }
   write_abstract_lef -bloat_occupied_layers $views/$block.lef.full
   set handle [open $views/$block.lef.full]
   set lines [split [read $handle] "\n"]
