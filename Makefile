@@ -403,7 +403,7 @@ eco-compare-selftest:
 # later stages
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, the ECO of both, a whole
 # sign-off run of each level, partition first, then the project's own checks on the final layouts,
-# frozen and after the ECO.
+# frozen and after the ECO, and the clock and size reports of the final layouts.
 SO_DIR := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; make release applies the
 # release bars to all four runs, under which nothing may stand open
@@ -418,6 +418,7 @@ signoff: handoff eco handoff-eco
 	signoff run signoff/trk_band_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band_eco $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top_eco $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
+	$(MAKE) clock-reports size-report
 
 final-checks:
 	$(MAKE) check-floorplan-band check-floorplan-top CHECK_STAGE=6_final
