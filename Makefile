@@ -488,7 +488,7 @@ SO_CI := $(BUILD)/ci
 ci: test-model bench-band bench-top ci-flow early-band early-top own-checks
 
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_l2c_limits.py
 
 bench-band:
 	signoff run signoff/trk_band.toml --only lock,design,bench,coverage,mutants --out $(SO_CI)/band_function
