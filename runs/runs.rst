@@ -252,3 +252,13 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - frozen top with the ECO partition's views and layout
      - SIGNOFF PASS, 31 checks; netlist, clock tree and placement as frozen; setup +0.030 ns, hold +0.041 ns; DRC and LVS clean
      - trk_band_eco_1_pulse_blanking
+   * - trk_top
+     - margin read (top run 26 layout)
+     - 20 worst ``func`` setup endpoints and the port registers read at the slow corner with flow/common/clock_report.tcl
+     - 15 of 20 endpoints lose 0.32 to 0.35 ns to clock skew between dump receiver 0 and the satellite store; port skew set by the tree's arrival along the strip; no flow defect found
+     - trk_top_10_margin
+   * - both
+     - release 1.0 (commit d2ad445)
+     - ``make release NUM_THREADS=12`` on a fresh clone, all four sign-off runs under the release bars; the top's abstract leaves TopMetal2 open (commit 5ac38df)
+     - SIGNOFF PASS on trk_band, trk_top, trk_band_eco and trk_top_eco; every own check passes; frozen figures identical to the working build, ECO setup +0.367 ns against +0.316 ns at 8 threads; 2 h 16 min
+     - release_1_0

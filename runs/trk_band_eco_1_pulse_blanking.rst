@@ -208,3 +208,8 @@ test can see it. The partition bench checks the count in every dump of the
 blanking case, and the partition's mutant run found no survivor in
 ``trk_blanker``. Whether the top should pass the count on (a status register
 or the measurement records) is left to the requirements; it is not asked for.
+
+The release run (runs/release_1_0.rst) made the same edits at 12 threads and
+routed them to setup +0.367 ns and hold +0.046 ns, against +0.316 ns and
++0.046 ns in run 4 at 8 threads; the ECO stage repeats exactly only at the
+thread count that it was run with.

@@ -7,77 +7,56 @@ E5b at once. Four copies of the band partition `trk_band` store each band's
 samples in ping-pong SRAMs and correlate 16 channels through eight lanes. The
 top `trk_top` holds the joint estimator, which combines the bands'
 discriminators into common delay, common Doppler and ionospheric delay and
-sends rate aiding back to every partition.
+sends rate aiding back to every partition. After sign-off, a pulse-blanking
+ECO for the L5 and E5 bands was made on the frozen partition's routed
+database (doc/interface.rst, section Pulse blanking).
 
-Both levels are signed off. The partition is routed to GDS and its whole
-sign-off run (`signoff run signoff/trk_band.toml`) gives SIGNOFF PASS with 30
-checks passed, slack, DRC, LVS and IR drop among them. The top is routed with
-no detailed-routing marker and streamed to GDS with the four partitions, and
-its whole sign-off run on run 26 (`signoff run signoff/trk_top.toml`) gives
-SIGNOFF PASS with 30 checks passed: setup +0.030 ns and hold +0.041 ns in
-every mode and corner, DRC and LVS clean, IR drop 0.12%. Nothing stands in
-signoff/pending. `make signoff` from a clean checkout (commit 5fad219)
-rebuilt both levels with the same figures, gave SIGNOFF PASS at both and
-passed every own check (runs/signoff_clean_checkout.rst). The table says
-what has been run.
-
-The pulse-blanking ECO for the L5 and E5 bands (doc/interface.rst, section
-Pulse blanking) is made as a script on the frozen partition's routed database,
-with its RTL and bench change as a patch in eco/ that make applies to a copy
-(`make eco`). The partition keeps its outline and pins, 99.4% of its frozen
-logical cells keep their place, and its sign-off run
-(`signoff run signoff/trk_band_eco.toml`) gives SIGNOFF PASS. The top keeps
-its frozen database and takes the new partition, and its sign-off run after
-the ECO (`signoff run signoff/trk_top_eco.toml`) gives SIGNOFF PASS with 31
-checks, the frozen table among them: setup +0.030 ns, hold +0.041 ns, DRC and
-LVS clean (runs/trk_band_eco_1_pulse_blanking.rst).
-
-![trk_band after the ECO, added cells in green](runs/trk_band_eco_cells.png)
-
-The RTL is frozen. The last RTL change before the freeze formed the code-error
-sums ahead of the iono select (commit b954960), and the top meets setup and
-hold in runs 25 and 26 with no RTL change after it. An RTL change now needs a
-reason from a report, a review or a failing test, named in its commit. The
-ECO leaves rtl/ as it is; its change is the patch. The outline was
-derived from the measured areas (doc/plan.rst): the partition 1,970.40 x
-778.68 um at 54.1% utilization, the top 4,001.28 x 2,007.18 um (1.99:1).
-
-![trk_band routed](runs/trk_band_route.png)
-
-![trk_top routed, with the four partitions as macros (TopMetal1 not drawn)](runs/trk_top_route.png)
+<img src="runs/trk_top_route.png" width="600" alt="trk_top routed, with the four partitions as macros">
 
 ## Targets and results
 
+Every figure below comes from the release run: `make release NUM_THREADS=12`
+on a fresh clone of commit d2ad445 into an empty build folder, 2 hours 16
+minutes (runs/release_1_0.rst). It rebuilt both levels from the RTL to GDS,
+made the ECO, wrote both hand-off sets, ran all four sign-off runs under the
+release bars and the project's own checks. The Run column names the check or
+report in that run.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Replay of 16 channels | at most 12,288 cycles | 9,182 (partition bench), 9,230 (top monitor) | `signoff --only bench`, both levels |
-| Aiding loop | at most 56 cycles | 39 | top bench `+test=workload`, checked against probes in tests/monitor |
-| Partition size | 16,000 cells planned, 32,000 limit | 21,127 cells without buffers and ties, 3,102 flops, `LANES` = 8 | flow synthesis; runs/trk_band_0_first_synthesis.rst |
-| Top size | 13,000 cells planned, 26,000 limit | 23,510 cells without buffers and ties, 3,811 flops | flow synthesis, runs 19 to 26 |
-| Partition utilization | 54% | 54.06% routed, core 1,950 x 756 um | partition sign-off run |
-| Partition placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.169 ns, TNS 0 | runs/trk_band_5_final.rst |
-| Partition routed timing (sign-off, every mode and corner) | no negative slack | setup +0.545 ns, hold +0.043 ns; clock skew 0.315 ns | `signoff run signoff/trk_band.toml`; runs/trk_band_5_final.rst |
-| Top placed timing (slow, OCV 5%, 250 ps) | WNS within -0.43 ns | +0.121 ns placed, -0.109 ns after the clock tree, hold met at both corners | top run 26; runs/trk_top_9_strip_slew.rst |
-| Top global route | no overflow | 0 overflowing gcells, before and after repair at global route (651 with the 1 ns slew limit on every net, run 23a) | top run 26; runs/trk_top_9_strip_slew.rst |
-| Top detailed route | no markers | 0 markers and 0 antenna violations, after detailed routing and after the repair round on the routed wires | top run 26; runs/trk_top_9_strip_slew.rst |
-| Top routed timing (sign-off, every mode and corner) | no negative slack | setup +0.030 ns, hold +0.041 ns; no pin over the slew or load limit; clock slew 54 ps (limit 150 ps); port-register skew 0.470 ns against 0.5 ns | `signoff run signoff/trk_top.toml`, run 26 |
-| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.027 ns, hold +0.031 ns, every mode and corner (run 26); partition alone: setup +0.579 ns, hold +0.043 ns | `make flat-timing`, top run 26 |
-| Static IR drop | 1.5% per level | partition 0.268% (3.2 mV at 32 mW); top 0.119% VDD, 0.088% VSS (148 mW in the workload) | sign-off runs; top run 26 |
-| DRC and LVS | clean | partition clean (0 markers); top clean (862 KLayout rules, partitions as checked blocks), LVS 108,695 instances and 34,702 nets | sign-off runs; top run 26 |
-| Mutants | 26/30 and 14/20 | partition 27/30, 18/20; top 27/30, 17/20 | `signoff --only mutants`; top sign-off run 26 |
-| Coverage | 90% lines and branches | partition 100%; top 98.4% of lines and 96.9% of branches | `signoff --only coverage`; top sign-off run 26 |
-| ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition; utilization 54.7% (frozen 54.1%) | tests/eco/compare.py (`make eco-compare`), ECO run 4 |
-| ECO: placement kept | at least 95% of the partition's instances | 28,004 of 28,166 frozen logical cells (99.43%): 0 moved, 162 removed; 946 added | tests/eco/compare.py and sign-off `frozen`, ECO run 4 |
-| ECO: partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +0.316 ns, hold +0.046 ns, DRC and LVS clean, IR 0.269%, mutants 27/30 and 18/20, coverage 100% | `signoff run signoff/trk_band_eco.toml --record`, ECO run 4 |
-| ECO: top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks: netlist, clock tree and placement as frozen; setup +0.030 ns, hold +0.041 ns, port-register skew 0.470 ns, clock slew 54 ps, DRC and LVS clean, IR 0.119%, mutants 26/30 and 17/20, coverage 98.5% and 96.6% | `signoff run signoff/trk_top_eco.toml --record`, ECO run 4 |
-| ECO: flat timing | no negative slack | top with the ECO partitions: setup +0.027 ns, hold +0.033 ns; partition alone +0.316 ns, +0.046 ns | `tests/flat_timing/run.py --eco`, ECO run 4 |
-| Sign-off | SIGNOFF PASS at both levels, frozen and after the ECO | trk_band: SIGNOFF PASS; trk_top: SIGNOFF PASS, 30 checks; trk_band_eco and trk_top_eco: SIGNOFF PASS (runs/signoff.csv) | `signoff run ... --record`: top run 26 (runs/trk_top_9_strip_slew.rst); ECO run 4 (runs/trk_band_eco_1_pulse_blanking.rst) |
+| Replay of 16 channels | at most 12,288 cycles | 9,182 (partition bench), 9,230 (top bench) | release run d2ad445: sign-off `bench`, both levels |
+| Clock | 116.622 MHz (8.574 ns) at the slow corner with 5% OCV and 250 ps setup uncertainty | met at both levels, frozen and after the ECO (rows below) | release run d2ad445: sign-off `slack` |
+| Aiding loop | at most 56 cycles | 39 | release run d2ad445: top sign-off `bench`, checked against probes in tests/monitor |
+| Size as placed | about 77,000 cells and 14 SRAMs (16,000 per partition, 13,000 top) | 146,817 cells and 14 SRAMs placed: 28,166 per partition and 34,153 in the top; of them registers and logic gates 107,995 (21,123 and 23,503); 149,953 after the ECO | release run d2ad445: `make size-report` (doc/plan.rst, section Size as placed) |
+| Outline | partition at most 1,535,000 um2, top at most 8,035,000 um2 | 1,970.40 x 778.68 um (1,534,311 um2); 4,001.28 x 2,007.18 um (8,031,289 um2), unchanged by the ECO | release run d2ad445: sign-off `goals`, all four runs |
+| Partition utilization | 54% | 54.06% routed; 54.68% after the ECO | release run d2ad445: partition sign-off runs |
+| Partition routed timing, every mode and corner | no negative slack | setup +0.545 ns, hold +0.043 ns; after the ECO +0.367 ns, +0.046 ns | release run d2ad445: sign-off `slack`, trk_band and trk_band_eco |
+| Top routed timing, every mode and corner | no negative slack | setup +0.030 ns, hold +0.041 ns, frozen and after the ECO; clock slew 54 ps (limit 150 ps) | release run d2ad445: sign-off `slack`, `clocks`, trk_top and trk_top_eco |
+| Top port-register skew | at most 0.5 ns | 0.470 ns (`clk`, slow corner), 0.012 ns (`reg_clk`) | release run d2ad445: sign-off `clocks` |
+| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.027 ns, hold +0.031 ns (frozen), +0.027 ns, +0.033 ns (after the ECO) | release run d2ad445: `make flat-timing`, tests/flat_timing/run.py `--eco` |
+| Static IR drop | 3% per rail, shared as 1.5% per level | partition 0.268% (0.269% after the ECO); top 0.119% `VDD`, 0.088% `VSS` | release run d2ad445: sign-off `ir` |
+| DC electromigration | within the kit's limits | every grid segment within its limit, both levels, frozen and after the ECO | release run d2ad445: tests/check_em.py in `make final-checks`, `make eco-checks` |
+| DRC and LVS | clean | clean at both levels, frozen and after the ECO | release run d2ad445: sign-off `drc`, `lvs` |
+| Mutants | 26/30 and 14/20 | partition 27/30 and 18/20, frozen and after the ECO; top 27/30 and 17/20 (26/30 and 17/20 after the ECO) | release run d2ad445: sign-off `mutants` |
+| Coverage | 90% lines and branches | partition 100%; top 98.4% of lines, 96.9% of branches (98.5% and 96.6% after the ECO) | release run d2ad445: sign-off `coverage` |
+| ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition | release run d2ad445: tests/eco/compare.py in `make eco-checks` |
+| ECO: placement kept | at least 95% of the partition's instances | 28,004 of 28,166 frozen logical cells (99.43%): 0 moved, 162 removed (98 of them clock-tree load cells), 946 added | release run d2ad445: tests/eco/compare.py and sign-off `frozen` |
+| Sign-off | SIGNOFF PASS at both levels, frozen and after the ECO, under the release bars | SIGNOFF PASS on trk_band, trk_top, trk_band_eco and trk_top_eco with `--release`; nothing in signoff/pending | release run d2ad445: `make release` |
 
-Top run 26 is the flow at commit c5279a3, run 25 the flow at fa4710b and run
-24 the flow at e41d1ce. Run 23b had fa4710b's settings, whose repair round
-run 25 repeated with the same figures.
-The partition's layout and sign-off record come from commit a7e932f, and its
-inputs are unchanged since, so make finds every partition stage current.
+## Release 1.0
+
+Release 1.0 is commit d2ad445. All four sign-off runs, the partition and the top,
+frozen and after the ECO, give SIGNOFF PASS under the release bars, and every
+own check passes on the rebuilt layouts; nothing stands in signoff/pending.
+Later commits change only documents, run records, the model tests and the
+`test-model` target, not the RTL, the flow scripts or the constraints. The hand-off views come from
+`make handoff` (frozen) and `make handoff-eco` (after the ECO), written into
+build/handoff/ and build/handoff_eco/ with a manifest of sizes and checksums;
+doc/integration.rst lists them with the pins, clock insertion, power and
+routing rules for the chip. What stays open is listed below.
+
+The RTL is frozen (commit b954960); the ECO's change is the patch in eco/,
+which make applies to a copy, and rtl/ stays as it is.
 
 ## Layout of the repository
 
@@ -103,7 +82,7 @@ is the project's sign-off.
 
     make ci
 
-It runs the model's unit tests, `signoff run --only
+It runs the model's unit tests and the L2C limit tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the partition's synthesis, floorplan and global placement with the
 floorplan check, the top's synthesis, and `signoff run --early` on both
 levels, the four-state and loop-monitor checks. `.ci/run` installs what it
@@ -111,20 +90,31 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
 
 ## Open items
 
-- `make signoff` includes the ECO since the clean-checkout run of 5fad219.
-  Its ECO steps (`make eco`, `make handoff-eco`, both ECO sign-off runs and
-  `make eco-checks`) were run one by one on the working build, not yet as one
-  run from a clean checkout.
-- The blanked count reaches no output of the top (its dump receiver drops
-  the header's spare byte), so only the partition bench checks it; a top
-  mutant of the count survives for that reason.
-- The top's port-register skew (0.470 ns) and setup slack (+0.030 ns) leave
-  little margin; the ECO left both unchanged.
-- L2C's carrier phase can sit near the Costas discriminator's null for many
-  blocks (top_phase channel 2 ends at 0.23 cycle), and an L2C code error left
-  when L5 joins decays slowly, because the 1/S_b^2 weights give L2C's own
-  discriminator little weight. Both come from the model and are not yet
-  addressed in the plan.
+- The top's setup slack (+0.030 ns) and port-register skew (0.470 ns against
+  0.5 ns) leave little margin. Both come from the clock tree's arrival along
+  the 4 mm strip: the satellite store's registers are clocked 0.35 ns ahead
+  of the dump receiver that launches into them, and band 4's ingress
+  registers 0.39 ns ahead of the port registers' mean
+  (runs/trk_top_10_margin.rst, with what would be tried first).
+- The blanked-lane count reaches no output of the top, because its dump
+  receivers drop the header's spare byte, so software cannot read it. Only
+  the partition bench checks the count, and a top mutant of it survives for
+  that reason. It stays so in release 1.0 (doc/integration.rst).
+- The ECO's dead-logic sweep also removed the partition's 98 clock-tree load
+  cells (`clkload*`), whose outputs are unconnected by design. They are 98
+  of the 162 removed frozen cells; the partition's register clock arrival
+  moved by 7 ps on the mean (slow corner), and sign-off passes. The sweep
+  should take only cells whose loads the ECO removed; the fix changes the ECO
+  layout and needs its sign-off record made again.
+- L2C's carrier can stay near the Costas discriminator's null after lock: in
+  the top_phase case the L2C channel ends its 16 blocks at 0.2275 cycle of
+  error, 6 of 13 blocks beyond 0.2 cycle, and settles below 0.1 cycle 10
+  blocks after lock when run on to 48 blocks.
+- An L2C-only code error is not corrected once L5 is in the fit: the fixed
+  1/S_b^2 weights pass back only about 4% of it, so a 0.2 chip error keeps
+  96.5% of its size after 32 blocks, against 10 blocks to fall within 10%
+  without L5. Both L2C figures are measured by tests/test_l2c_limits.py on
+  the model and are not addressed in the plan.
 - Galileo E1 is not tracked: its memory codes need a code memory that the set
   of 14 SRAMs does not include. A Galileo satellite is tracked on E5a and E5b
   with band 1 idle.
