@@ -125,6 +125,26 @@ Size as placed
    sram                3            12        2         14
    (after the ECO: partition 28,950 placed, subsystem 149,953)
 
+New scripts on bad input
+------------------------
+
+Each script added for this release was run once on a bad input and stopped
+with an error:
+
+.. code-block:: text
+
+   flow/common/manifest.py on a folder with an empty file:   manifest: /tmp/mf/a/x is empty
+   flow/common/count_cells.py with a partition as the top:  count_cells: the top holds 0 partitions, 4 expected
+   flow/common/pin_summary.py on a LEF without a SIZE:      pin_summary: no SIZE in /tmp/bad.lef
+   flow/common/clock_report.tcl without an extraction:      [ERROR FLW-0120] no extraction at .../6_final_slow.spef
+   flow/common/abstract.tcl (both checks kept): FLW-0080 when the supply layer's obstruction is not found once,
+                                                FLW-0083 when the supply pins lie on more than one layer
+
+tests/test_l2c_limits.py failed as it should with a measured count changed
+(6 to 5 blocks) and with the estimator's L2C carrier weight doubled in a
+patched copy of the model (4 of 5 tests failed). The two abstract checks were
+not driven with a bad database.
+
 What was not run
 ----------------
 
