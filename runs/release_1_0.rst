@@ -137,13 +137,16 @@ with an error:
    flow/common/count_cells.py with a partition as the top:  count_cells: the top holds 0 partitions, 4 expected
    flow/common/pin_summary.py on a LEF without a SIZE:      pin_summary: no SIZE in /tmp/bad.lef
    flow/common/clock_report.tcl without an extraction:      [ERROR FLW-0120] no extraction at .../6_final_slow.spef
-   flow/common/abstract.tcl (both checks kept): FLW-0080 when the supply layer's obstruction is not found once,
-                                                FLW-0083 when the supply pins lie on more than one layer
+   flow/common/abstract.tcl, partition database with a VDD pin shape added on Metal5:
+      [ERROR FLW-0083] expected the supply pins on one layer, found 'Metal5 TopMetal1'
+   flow/common/abstract.tcl, partition database with its supply pins moved to TopMetal2:
+      [ERROR FLW-0084] supply pins on TopMetal2, but the straps are set on TopMetal1
 
 tests/test_l2c_limits.py failed as it should with a measured count changed
 (6 to 5 blocks) and with the estimator's L2C carrier weight doubled in a
-patched copy of the model (4 of 5 tests failed). The two abstract checks were
-not driven with a bad database.
+patched copy of the model (4 of 5 tests failed). The abstract's older check
+FLW-0080 (the supply layer's obstruction found other than once) was not
+driven with a bad database in this release.
 
 What was not run
 ----------------
