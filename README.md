@@ -49,11 +49,16 @@ Release 1.0 is commit d2ad445. All four sign-off runs, the partition and the top
 frozen and after the ECO, give SIGNOFF PASS under the release bars, and every
 own check passes on the rebuilt layouts; nothing stands in signoff/pending.
 Later commits change only documents, run records, the model tests and the
-`test-model` target, not the RTL, the flow scripts or the constraints. The hand-off views come from
-`make handoff` (frozen) and `make handoff-eco` (after the ECO), written into
-build/handoff/ and build/handoff_eco/ with a manifest of sizes and checksums;
-doc/integration.rst lists them with the pins, clock insertion, power and
-routing rules for the chip. What stays open is listed below.
+`test-model` target, not the RTL, the flow scripts or the constraints.
+`make release NUM_THREADS=12` on a clean checkout repeats the run; the frozen
+stages give the same layouts at any thread count, and the ECO stage only at
+the same count.
+
+The hand-off views come from `make handoff` (frozen) and `make handoff-eco`
+(after the ECO), written into build/handoff/ and build/handoff_eco/ with a
+manifest of sizes and checksums. doc/integration.rst lists them with the
+pins, clock insertion, power and routing rules for the chip. What stays open
+is listed below.
 
 The RTL is frozen (commit b954960); the ECO's change is the patch in eco/,
 which make applies to a copy, and rtl/ stays as it is.
