@@ -51,7 +51,7 @@ own check passes on the rebuilt layouts; nothing stands in signoff/pending.
 Later commits change only documents, run records, the model tests and the
 `test-model` target, not the RTL, the flow scripts or the constraints.
 `make release NUM_THREADS=12` on a clean checkout repeats the run; the frozen
-stages give the same layouts at any thread count, and the ECO stage only at
+stages gave the same layouts at 8, 10 and 12 threads, and the ECO stage only at
 the same count.
 
 The hand-off views come from `make handoff` (frozen) and `make handoff-eco`
