@@ -395,11 +395,29 @@ made the top perform twice gives the same result. Addresses not listed read
      -
      - [0] 1 writes ``SAT_DATA`` to the addressed satellite-state word, 0
        reads that word into ``SAT_DATA``
+   * - 0x18
+     - ``BLANK_SAT``
+     - RW
+     - 0
+     - [3:0] satellite (channel); a write loads that satellite's blanked
+       counts into ``BLANK_COUNTS`` and ``BLANK_BLOCK``
+   * - 0x19
+     - ``BLANK_COUNTS``
+     - RO
+     - 0
+     - blanked lane-cycles of the block in ``BLANK_BLOCK``, one byte per
+       band, band 1 in [7:0]
+   * - 0x1A
+     - ``BLANK_BLOCK``
+     - RO
+     - 0
+     - [7:0] block sequence of those counts; [11:8] valid bits, band 1 in
+       bit 8
 
-A write to ``RAW_GO`` or ``SAT_CMD`` is acknowledged only when it has been
-carried out: a raw write once every selected partition has taken the record,
-a satellite-state access once the memory port was free. A ``RAW_GO`` while
-``STATUS.RAW_BUSY`` is 1 therefore waits.
+A write to ``RAW_GO``, ``SAT_CMD`` or ``BLANK_SAT`` is acknowledged only
+when it has been carried out: a raw write once every selected partition has
+taken the record, a satellite-state access or a count load once the memory
+port was free. A ``RAW_GO`` while ``STATUS.RAW_BUSY`` is 1 therefore waits.
 
 The ``LOOP_*`` monitor measures each satellite's aiding loop: from the cycle
 in which the first beat of its last-arriving dump leaves its partition to the
@@ -650,6 +668,67 @@ The host sets a threshold with a raw write of byte 4 of word 3
 It acts from the channel's next replay, like every raw write. Handover keeps
 the threshold, and reset clears it.
 
+Blanked counts
+--------------
+
+Release 1.1 makes the dump header's blanked count readable by software. For
+every satellite and every band that its last round took, the top keeps the
+count of that round's block together with the block's sequence number, so
+that software can match the counts to the measurement records of the same
+block (the records' block field) and judge how much of a band the pulses
+took.
+
+When a satellite's round closes with its write-back, the estimator also
+writes satellite-state word 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - blanked count of each band as its dump header gave it, band 1 in
+       7:0, band 4 in 31:24; 0 for a band that the round did not take
+   * - 39:32
+     - block sequence of the round's dumps
+   * - 43:40
+     - valid bits, bit 40 + b - 1 set when the round took band b's dump
+
+Other bits are written 0. A round takes every used band's dump of its
+block, so after a normal round the valid bits equal the used mask. A round
+that is dropped (a used band's dump missing when the next band 1 dump
+arrives) writes nothing, and word 6 keeps the previous round's counts with
+their older block number. Reset clears word 6 with the rest of the memory,
+and a handover clears it with words 2 to 7, so a new satellite reads as not
+valid until its first round has closed.
+
+The host reads the counts through their own registers and never through
+``SAT_ADDR`` and ``SAT_DATA``, so a count poll can come between the writes
+of a seed without disturbing it:
+
+1. Write the satellite number to ``BLANK_SAT``. The top reads word 6 of
+   that satellite in the next free cycle of the memory port and loads
+   ``BLANK_COUNTS`` and ``BLANK_BLOCK`` from it in one step, then
+   acknowledges the write.
+2. Read ``BLANK_COUNTS`` and ``BLANK_BLOCK``, in either order. Both reads
+   are free of side effects and return the same word until the next write of
+   ``BLANK_SAT``.
+
+While a satellite's valid bit (word 0 bit 61) is 0 the load gives 0 in all
+three fields, so an idle channel, or one that the host has stopped, reads as
+not valid. A band outside the used set reads valid 0 and count 0.
+
+For example, take an L1-only satellite on channel 5 whose block 0x2C has
+finished, with thresholds set on bands 3 and 4 and pulses on both. After a
+write of 5 to ``BLANK_SAT``, ``BLANK_BLOCK`` reads 0x0000012C (valid only
+for band 1) and ``BLANK_COUNTS`` reads band 1's count in bits 7:0 and 0
+elsewhere, although the channel's band 4 dump carried pulses: band 4 is not
+used, so its count is not taken.
+
+The count word does not change the estimator's timing on the aiding path.
+Its write is one more cycle at the end of the write-back, after the rate
+updates have gone out, so the aiding loop stays as before (39 cycles).
+
 Where requests meet
 -------------------
 
@@ -680,6 +759,18 @@ Where requests meet
        A host write to words 0 to 7 of a tracked satellite and the
        estimator's write-back land in the order they reach the memory (the
        order is free).
+   * - ``BLANK_SAT`` load against the estimator's write-back of the same
+       satellite
+     - The load takes whichever word 6 the memory holds in its cycle: the
+       previous round's or the new one, each whole, with its own block
+       number (the order is free).
+   * - Count load between the writes of ``SAT_ADDR``, ``SAT_DATA_LO``,
+       ``SAT_DATA_HI`` and ``SAT_CMD``
+     - The satellite-state registers keep their values, and the following
+       ``SAT_CMD`` acts on them as if no load had come between.
+   * - ``BLANK_SAT`` load against a handover of the same channel
+     - The load gives either the old satellite's counts, taken before the
+       handover wrote word 6, or all zeros; never a mixture.
    * - Register access while ``rst_n`` is asserted
      - Not acknowledged until the clock domain is out of reset, then
        performed.

@@ -393,6 +393,10 @@ channel c and written back after the satellite's aiding.
    * - 2 to 5
      - 63:0
      - last rates sent to band 1 to 4, ``{code_rate, carrier_rate}``
+   * - 6
+     - 43:0
+     - blanked counts of the last closed round, with its block and valid
+       bits (release 1.1, doc/interface.rst, section Blanked counts)
    * - 8 to 11
      - 29:0
      - band 1 to 4 code family [29:27] and seed [26:0], written by the host
@@ -475,6 +479,34 @@ as one rate-update record per used band, words 2 to 5 keep them as
 satellite with a non-empty L then produces its three measurement records; the
 reference band is the lowest band of L, and type 1 carries ``F`` after this
 round's update. A satellite whose valid bit is 0 is skipped.
+
+Blanked counts
+~~~~~~~~~~~~~~
+
+Release 1.1 keeps each satellite's blanked counts in satellite-state word 6,
+which was spare and which the handover already clears. We chose the memory
+over registers because 16 satellites of 44 bits would take about 700
+registers with their multiplexers, all placed into a routed top, whereas the
+memory needs one more write in a round that already writes up to six words.
+The dump receivers keep the header's count byte beside the block field, the
+estimator copies each taken band's count when that band's lock test runs
+(phase 7, the same point at which it takes the reference block), and the
+write-back ends with word 6. The copy reads registers that hold still for at
+least 576 cycles, so it adds nothing to the paths from the receivers'
+``record_valid``, which are the top's worst.
+
+The port of the satellite-state memory has one access a cycle. Per block of
+12,288 cycles the estimator uses at most 16 x (2 reads + 7 writes) = 144
+cycles, 1.2% of the port, against 128 before; a handover uses 4 reads, up to
+4 seed reads and 8 writes once, and each host access or count load one
+cycle. The estimator keeps its priority, and the extra write comes after the
+rate updates have been issued, so the aiding loop is unchanged.
+
+A count load uses the host's port slot with its own address (the selected
+satellite, word 6) and loads only ``BLANK_COUNTS`` and ``BLANK_BLOCK``. The
+memory keeps a copy of every satellite's valid bit, taken on each write of
+word 0 like the lock bits, and the load clears all three fields while the
+satellite is not valid.
 
 Aiding loop
 ~~~~~~~~~~~
