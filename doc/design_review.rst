@@ -162,3 +162,61 @@ named by their plusargs (``trk_top``'s bench unless ``trk_band`` is named).
        same cycle (specified in doc/interface.rst); the top flags any cycle
        in which the valids differ in ``STATUS.SMP_MISALIGN``.
      - ``registers`` (misaligned valids)
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, which carries the blanked count from the dump
+header to the register port as a functional ECO of the routed top, had one
+reading of its own against the same rules. Its four findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - An L1-only satellite closes its round about 40 cycles after band 1's
+       dump, but band 4's dump of the channel leaves 48 cycles after band
+       1's, so band 4's receiver still holds the previous channel's count,
+       which a write-back of all four receivers would store for this
+       satellite. An idle channel gets no write-back at all.
+     - high
+     - A count is kept only for the bands whose dumps the round took, each
+       with a valid bit, copied when that band's lock test runs. Word 6
+       holds them and the block number; reset and handover clear it, and
+       the load reads 0 while the satellite is not valid.
+     - ``blank`` (L1-only satellite with pulses on band 4); ``blank_poll``
+       (handover of a channel in use)
+   * - B2
+     - A count poll through ``SAT_ADDR`` and ``SAT_DATA`` between the writes
+       of a seed rewrites ``SAT_ADDR`` and reloads ``SAT_DATA``, so the seed
+       goes to the wrong word and the next handover starts with a wrong
+       family and seed.
+     - high
+     - Counts have their own select and data registers (``BLANK_SAT``,
+       ``BLANK_COUNTS``, ``BLANK_BLOCK``); a count load touches no
+       satellite-state register.
+     - ``blank_poll`` (polls between the seed writes, then a handover)
+   * - B3
+     - Narrowing the dead-logic sweep in the partition's ECO stage changes
+       the partition's ECO layout, so 1.1 would ship a new partition with
+       no change of function and 1.0's configuration would no longer
+       rebuild what 1.0 shipped.
+     - medium
+     - The partition's ECO stage stays as released. The narrowed sweep is
+       part of the top's new ECO stage only; the partition's removed
+       clock-tree load cells stay listed as a weakness of 1.0.
+     - runs/eco_threads.rst (partition ECO views against 1.0's checksums)
+   * - B4
+     - The partition's ECO gave +0.316 ns at 8 threads and +0.367 ns at 12.
+       The top's ECO places and routes, and a move of 0.05 ns is larger
+       than the top's +0.030 ns margin, so a rebuild at another thread
+       count may not give the signed-off layout.
+     - medium
+     - Every ECO stage runs at 12 threads, whatever ``NUM_THREADS`` says.
+     - runs/eco_threads.rst (two rebuilds at different ``NUM_THREADS``)
