@@ -1,6 +1,7 @@
 # Alor-TRK physical design
 
 NUM_THREADS ?= 4
+ECO_THREADS := 12
 BUILD ?= build
 FLOW_DIR := $(CURDIR)/flow
 OPENROAD ?= openroad
@@ -247,6 +248,13 @@ BAND_ECO_ENV = BLOCK=trk_band BUILD_DIR=$(abspath $(BAND_ECO)) ABSTRACT_DIR=$(ab
 inputs_eco_source = $(ECO_PATCH) flow/trk_band/eco_design.py $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py designs/*.json tests/*.py tests/cases/*/*))
 inputs_eco_synth = $(inputs_band_synth) $(STAMPS)/eco_source.sum
 inputs_eco_edit = $(call session,band) flow/trk_band/eco_edits.py flow/trk_band/eco.tcl
+
+# Every OpenROAD run of the ECO builds takes ECO_THREADS, the thread count of the released ECO,
+# whatever NUM_THREADS says. Private keeps the frozen stages that these targets depend on at NUM_THREADS.
+ECO_OPENROAD_TARGETS = $(BAND_ECO)/6_2_route.odb $(BAND_ECO)/6_final.odb $(BAND_ECO)/abstract/trk_band.lef \
+  $(TOP_ECO)/6_final.odb $(TOP_ECO)/abstract/trk_top.lef
+$(ECO_OPENROAD_TARGETS): private override NUM_THREADS = $(ECO_THREADS)
+
 .PHONY: eco-source synth-band-eco eco-band final-band-eco gds-band-eco abstract-band-eco eco-top eco
 
 eco-source: $(ECO_SRC)/designs/trk_band.json
