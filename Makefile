@@ -408,6 +408,11 @@ eco-compare: $(BAND_ECO)/6_final.odb
 eco-compare-selftest:
 	bash tests/eco/selftest.sh $(BAND)/6_final.odb $(BUILD)/eco_compare_selftest
 
+# damaged copies of the top after the ECO, against the frozen top
+.PHONY: eco-compare-selftest-top
+eco-compare-selftest-top:
+	bash tests/eco/selftest.sh $(TOP)/6_final.odb $(BUILD)/eco_compare_selftest_top $(TOP_ECO)/6_final.odb
+
 # later stages
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, the ECO of both, a whole
 # sign-off run of each level, partition first, then the project's own checks on the final layouts,

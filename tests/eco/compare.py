@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares a partition after an ECO with its frozen database: outline, pins, macros and placement."""
+"""Compares a partition or the top after an ECO with its frozen database: outline, pins, macros and placement."""
 
 import argparse
 import json
@@ -109,7 +109,7 @@ def placements(block):
         master = inst.getMaster()
         x, y = inst.getLocation()
         if master.isBlock():
-            macros[inst.getName()] = (master.getName(), x, y, str(inst.getOrient()))
+            macros[inst.getName()] = (master.getName(), x, y, str(inst.getOrient()), master.getWidth(), master.getHeight())
         else:
             placed = str(inst.getPlacementStatus()) not in ("NONE", "UNPLACED")
             cells[inst.getName()] = Place(master.getName(), x, y, str(inst.getOrient()), placed, is_physical(inst))
@@ -168,12 +168,26 @@ def compare_pins(report, frozen, eco):
                  differences)
 
 
+def compare_pin_order(report, frozen, eco):
+    before = [bterm.getName() for bterm in frozen.getBTerms()]
+    after = [bterm.getName() for bterm in eco.getBTerms()]
+    common = set(before) & set(after)
+    before = [name for name in before if name in common]
+    after = [name for name in after if name in common]
+    differences = [f"position {index}: {old}, now {new}" for index, (old, new) in enumerate(zip(before, after))
+                   if old != new]
+    report.figure("pins_out_of_order", len(differences))
+    report.check(not differences, "pin_order", f"{len(common)} pins"
+                 + (f", {len(differences)} positions differ" if differences else " in the same order"), differences)
+
+
 def compare_macros(report, frozen, eco):
     differences = []
     for name in sorted(set(frozen) | set(eco)):
         old, new = frozen.get(name), eco.get(name)
         if old != new:
-            shown = [f"{place[0]} at ({place[1]}, {place[2]}) {place[3]}" if place else "none" for place in (old, new)]
+            shown = [f"{place[0]} {place[4]} x {place[5]} at ({place[1]}, {place[2]}) {place[3]}" if place else "none"
+                     for place in (old, new)]
             differences.append(f"{name}: {shown[0]}, now {shown[1]}")
     report.figure("macros", len(frozen))
     report.figure("macros_eco", len(eco))
@@ -234,12 +248,15 @@ def run_inside(arguments):
     # both databases stay open while compared
     frozen_database, frozen = read_block(odb, arguments.frozen, lefs)
     eco_database, eco = read_block(odb, arguments.eco, lefs)
+    expected = arguments.block or frozen.getName()
     report.figure("block", frozen.getName())
-    report.check(frozen.getName() == eco.getName(), "block", f"{frozen.getName()} and {eco.getName()}")
+    report.check(frozen.getName() == eco.getName() == expected, "block", f"{frozen.getName()} and {eco.getName()}"
+                 + ("" if frozen.getName() == expected else f", {expected} expected"))
 
     # outline and pins
     compare_outline(report, frozen, eco)
     compare_pins(report, frozen, eco)
+    compare_pin_order(report, frozen, eco)
 
     # macros and cells
     frozen_cells, frozen_macros = placements(frozen)
@@ -253,6 +270,7 @@ def run_inside(arguments):
         record = {
             "frozen": arguments.frozen,
             "eco": arguments.eco,
+            "block": expected,
             "min_kept_pct": arguments.min_kept,
             "figures": report.figures,
             "checks": [{"check": label, "pass": ok, "detail": detail, "differences": differences[:50]}
@@ -292,6 +310,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen", required=True, help="frozen database (.odb, or .def with --lef)")
     parser.add_argument("--eco", required=True, help="database after the ECO")
+    parser.add_argument("--block", choices=["trk_band", "trk_top"], help="block expected in both databases; "
+                        "by default the frozen database's")
     parser.add_argument("--lef", nargs="+", action="extend", help="technology and library LEF, for DEF inputs")
     parser.add_argument("--min-kept", type=float, default=95.0, help="percent of logical cells that keep their place")
     parser.add_argument("--json", help="write the figures here")
@@ -335,6 +355,8 @@ def main():
                "--min-kept", str(arguments.min_kept)]
     if arguments.lef:
         command += ["--lef"] + [str(path.resolve()) for path in paths[2:]]
+    if arguments.block:
+        command += ["--block", arguments.block]
     if json_path:
         command += ["--json", str(json_path)]
     environment = dict(os.environ, ECO_COMPARE_INSIDE="1")

@@ -1,4 +1,4 @@
-# Damaged copies of a partition database for selftest.sh; runs as openroad -python
+# Damaged copies of a partition or top database for selftest.sh; runs as openroad -python
 import argparse
 import math
 import sys
@@ -26,6 +26,24 @@ def move_pin(block, distance):
     raise RuntimeError("no signal pin")
 
 
+# A pin made anew goes to the end of the block's list, so the first signal pin is made again
+# before the old one goes.
+def reorder_pins(block):
+    bterm = next(bterm for bterm in block.getBTerms() if str(bterm.getSigType()) not in ("POWER", "GROUND"))
+    name = bterm.getName()
+    copy = odb.dbBTerm.create(bterm.getNet(), f"{name}_copy")
+    copy.setIoType(bterm.getIoType())
+    copy.setSigType(bterm.getSigType())
+    for bpin in bterm.getBPins():
+        pin = odb.dbBPin.create(copy)
+        for box in bpin.getBoxes():
+            odb.dbBox.create(pin, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        pin.setPlacementStatus(bpin.getPlacementStatus())
+    odb.dbBTerm.destroy(bterm)
+    copy.rename(name)
+    return f"pin {name} moved from the first to the last place of {len(block.getBTerms())}"
+
+
 def grow_die(block):
     die = block.getDieArea()
     block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + site_width(block), die.yMax()))
@@ -50,15 +68,19 @@ def move_cells(block, percent):
     width = site_width(block)
     for index in range(count):
         inst = logical[int(index * step)]
+        status = inst.getPlacementStatus()
+        inst.setPlacementStatus("PLACED")
         x, y = inst.getLocation()
         inst.setLocation(x + width, y)
+        inst.setPlacementStatus(status)
     return f"{count} of {len(logical)} logical cells moved by {width} along x"
 
 
-def move_macro(block, distance):
-    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())
+def move_macro(block, distance, master=None):
+    macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()
+                     and master in (None, inst.getMaster().getName())), key=lambda inst: inst.getName())
     if not macros:
-        raise RuntimeError("no macro")
+        raise RuntimeError(f"no macro of {master}" if master else "no macro")
     inst = macros[0]
     # odb aborts on moving a locked instance
     status = inst.getPlacementStatus()
@@ -71,9 +93,10 @@ def move_macro(block, distance):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["pin", "die", "cells", "macro", "no_block"])
+    parser.add_argument("case", choices=["pin", "pin_order", "die", "cells", "macro", "no_block"])
     parser.add_argument("source")
     parser.add_argument("target")
+    parser.add_argument("--master", help="the macro case moves an instance of this master")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -82,12 +105,14 @@ def main():
     units = block.getDbUnitsPerMicron()
     if arguments.case == "pin":
         done = move_pin(block, round(0.48 * units))
+    elif arguments.case == "pin_order":
+        done = reorder_pins(block)
     elif arguments.case == "die":
         done = grow_die(block)
     elif arguments.case == "cells":
         done = move_cells(block, 6.0)
     elif arguments.case == "macro":
-        done = move_macro(block, site_width(block))
+        done = move_macro(block, site_width(block), arguments.master)
     else:
         odb.dbBlock.destroy(block)
         done = "block removed"
