@@ -15,12 +15,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final_typ.spef
 
+# write_spef puts the time of writing in the *DATE line. The line is set to a fixed text, so that the
+# same database always gives the same file.
+set source [open $build/6_final_typ.spef]
+set text [regsub -line {^\*DATE .*$} [read $source] {*DATE "not recorded"}]
+close $source
+set target [open $build/6_final_typ.spef w]
+puts -nonewline $target $text
+close $target
+
 # The kit's rules are nominal. The slow and fast corners take 12% more and less capacitance, as the
 # kit's other rule sets spread.
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  set source [open $build/6_final_typ.spef]
-  set text [read $source]
-  close $source
   set target [open $build/6_final_$corner.spef w]
   puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
   close $target

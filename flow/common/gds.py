@@ -38,6 +38,10 @@ for cell in result.each_cell():
     if cell.name != top_cell and cell.parent_cells() == 0:
         print(f"ERROR orphan cell {cell.name}")
         errors += 1
-result.write(out_file)
+# KLayout stamps the library and every cell with the time of writing. The stamps are left at zero, so
+# that the same DEF always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print(f"wrote {out_file}, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -30,15 +30,18 @@ check_placement -verbose
 report_stage_area 6_2_detail
 save_stage 6_2_detail
 
-# Extraction drops the router's patches, so it follows the save. The slow and fast corners take 12%
-# more and less capacitance, as in the final stage.
+# Extraction drops the router's patches, so it follows the save. The *DATE line is fixed and the slow
+# and fast corners take 12% more and less capacitance, as in the final stage.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_2_detail_typ.spef
+set source [open $build/6_2_detail_typ.spef]
+set text [regsub -line {^\*DATE .*$} [read $source] {*DATE "not recorded"}]
+close $source
+set target [open $build/6_2_detail_typ.spef w]
+puts -nonewline $target $text
+close $target
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  set source [open $build/6_2_detail_typ.spef]
-  set text [read $source]
-  close $source
   set target [open $build/6_2_detail_$corner.spef w]
   puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
   close $target
