@@ -262,3 +262,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - ``make release NUM_THREADS=12`` on a fresh clone, all four sign-off runs under the release bars; the top's abstract leaves TopMetal2 open (commit 5ac38df)
      - SIGNOFF PASS on trk_band, trk_top, trk_band_eco and trk_top_eco; every own check passes; frozen figures identical to the working build, ECO setup +0.367 ns against +0.316 ns at 8 threads; 2 h 16 min
      - release_1_0
+   * - trk_band
+     - ECO thread count (release 1.0 build)
+     - every ECO stage at ``ECO_THREADS`` (12) whatever ``NUM_THREADS`` says; ``make handoff-eco`` rebuilt at ``NUM_THREADS`` 4 and 8
+     - setup +0.316 and +0.318 ns against the release's +0.367 ns; netlist, abstract LEF and SDC as released, databases, Liberty, SPEF and GDS differ; cause: two ``lsort`` on object handles in eco.tcl; a copy ordered by name gave the same bytes three times; 10 and 11 min
+     - eco_threads
