@@ -222,8 +222,10 @@ while {$sweeping} {
     }
     lappend doomed $inst
   }
-  foreach inst [lsort -unique $doomed] {
-    odb::dbInst_destroy $inst
+  # Handles carry memory addresses, so lists of them are ordered by name, or every session would
+  # take them in another order and lay the ECO out differently.
+  foreach name [lsort -unique [lmap inst $doomed {$inst getName}]] {
+    odb::dbInst_destroy [$block findInst $name]
   }
   incr removed [llength $dead_cells]
   set sweeping [llength $dead_cells]
@@ -526,7 +528,12 @@ global_connect
 
 # Wires of every net whose pins changed are taken out, so that the router lays them anew.
 set destroyed 0
-foreach net [lsort -unique $touched_nets] {
+# in the order the edits touched them, each once
+set touched_once [dict create]
+foreach net $touched_nets {
+  dict set touched_once $net 1
+}
+foreach net [dict keys $touched_once] {
   if {[catch {$net getName}]} {
     continue
   }
