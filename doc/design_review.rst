@@ -208,15 +208,22 @@ reading of its own against the same rules. Its four findings:
        no change of function and 1.0's configuration would no longer
        rebuild what 1.0 shipped.
      - medium
-     - The partition's ECO stage stays as released. The narrowed sweep is
-       part of the top's new ECO stage only; the partition's removed
-       clock-tree load cells stay listed as a weakness of 1.0.
-     - runs/eco_threads.rst (partition ECO views against 1.0's checksums)
+     - The partition's edits and sweep stay as released. The narrowed sweep
+       is part of the top's new ECO stage only; the partition's removed
+       clock-tree load cells stay listed as a weakness of 1.0. Rebuilding
+       showed that 1.0's stage could not give 1.0's layout again at all: it
+       ordered two lists by object handle, which changes from session to
+       session. That order is now taken by name, so the partition's ECO
+       keeps 1.0's netlist, LEF and constraints but not its exact placement,
+       routing and Liberty, and its sign-off is made again.
+     - runs/eco_threads.rst (partition ECO views against 1.0's checksums:
+       Verilog, LEF and SDC equal, layout and Liberty not)
    * - B4
      - The partition's ECO gave +0.316 ns at 8 threads and +0.367 ns at 12.
        The top's ECO places and routes, and a move of 0.05 ns is larger
        than the top's +0.030 ns margin, so a rebuild at another thread
        count may not give the signed-off layout.
      - medium
-     - Every ECO stage runs at 12 threads, whatever ``NUM_THREADS`` says.
+     - Every ECO stage runs at 12 threads, whatever ``NUM_THREADS`` says,
+       and no ECO stage orders anything by object handle.
      - runs/eco_threads.rst (two rebuilds at different ``NUM_THREADS``)
