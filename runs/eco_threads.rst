@@ -249,18 +249,60 @@ top, and ``make eco-compare-selftest-top`` damages it as follows:
 The partition's self-test gained the same pin-order and block-name cases and
 passes with its control and all nine bad inputs.
 
+After the ordering fix
+---------------------
+
+flow/trk_band/eco.tcl now destroys the dead cells in the order of their names
+and takes the touched nets' wires out in the order in which the edits touched
+them. Nothing else in the stage changed: the edit list and the sweep are
+1.0's, so the 98 clock-tree load cells are still removed. Two rebuilds of
+both levels' ECO and hand-off, from the frozen databases, each with the ECO
+stages at 12 threads:
+
+.. code-block:: text
+
+   make handoff-eco NUM_THREADS=4          (working build, 16 min with the frozen final stage)
+   make handoff-eco NUM_THREADS=8          (a copy with the ECO folders removed, 15 min)
+
+All 27 files of the two hand-off sets are identical, databases, GDS and SPEF
+included. Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition after the ECO
+     - Release 1.0
+     - Both rebuilds
+   * - trk_band.odb
+     - 1f911917b58e3c98
+     - 273fc91118982064
+   * - trk_band.v, trk_band.lef, trk_band_func.sdc
+     - 44117ef9627c2546, 23fe3d0e5f093ca8, 785adf2b59e76c8b
+     - the same
+   * - trk_band_slow.lib
+     - cbe1485e6e7e7c69
+     - 98674ac854d4946f
+   * - trk_band.gds
+     - dated
+     - 9e2f0c7822f451ee
+   * - flow's final report, slow setup / fast hold
+     - +0.367 / +0.037 ns
+     - +0.367 / +0.037 ns
+   * - Top after the ECO: trk_top.odb, trk_top_slow.lib
+     - 1fad6aa4a69e35e9, 33d609fadadcf20b
+     - 1fad6aa4a69e35e9, 33d609fadadcf20b
+
+The partition's ECO now repeats in every session and at any ``NUM_THREADS``.
+It keeps 1.0's netlist, pins and constraints, and 1.0's slack, but not 1.0's
+exact placement of the repair cells and routing, which no rebuild of 1.0's
+stage could give again. Its sign-off runs are therefore made again for 1.1.
+
 Not done
 --------
 
-- The ECO does not repeat, so the release's ECO checksums cannot be made
-  again, and every release 1.1 run will give a partition layout of its own
-  unless the two loops in eco.tcl are ordered by name.
 - The hand-off was not rebuilt with the new writers. final.tcl and route.tcl
   are inputs of the frozen final stages and of the top's detailed route, so
   the next ``make`` reruns those stages and everything after them.
 - The stage SDC files that ``save_stage`` writes (``6_final.sdc`` and the
   like) still carry a date. They are not part of the hand-off.
 - No sign-off run was made on the rebuilt ECO layouts.
-- With the two loops ordered, 6 and 8 threads gave the same bytes. 12 threads
-  was not run on that copy, and the top's ECO stage, which is still to be
-  written, was not looked at.
