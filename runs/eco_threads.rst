@@ -300,9 +300,9 @@ stage could give again. Its sign-off runs are therefore made again for 1.1.
 Not done
 --------
 
-- The hand-off was not rebuilt with the new writers. final.tcl and route.tcl
-  are inputs of the frozen final stages and of the top's detailed route, so
-  the next ``make`` reruns those stages and everything after them.
+- The frozen hand-off set was not rewritten with the new writers here.
+  final.tcl and route.tcl are inputs of the frozen final stages and of the
+  top's detailed route, so a clean build reruns them with the new writers.
 - The stage SDC files that ``save_stage`` writes (``6_final.sdc`` and the
   like) still carry a date. They are not part of the hand-off.
 - No sign-off run was made on the rebuilt ECO layouts.
