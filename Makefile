@@ -1,6 +1,7 @@
 # Alor-TRK physical design
 
 NUM_THREADS ?= 4
+ECO_THREADS := 12
 BUILD ?= build
 FLOW_DIR := $(CURDIR)/flow
 OPENROAD ?= openroad
@@ -399,6 +400,107 @@ eco-compare: $(BAND_ECO)/6_final.odb
 
 eco-compare-selftest:
 	bash tests/eco/selftest.sh $(BAND)/6_final.odb $(BUILD)/eco_compare_selftest
+
+# Blanked-count ECO of the top for release 1.1. Both patches go onto a copy of the frozen sources, the
+# top is synthesised whole with the partition as a black box, and the stage edits the routed top that
+# carries the partition's ECO views. COUNT_CASES names the new top cases that the patch's generator adds.
+COUNT_PATCH ?= eco/blank_count.patch
+COUNT_CASES ?= top_blank
+TOP_COUNT := $(BUILD)/trk_top_count
+COUNT_SRC := $(TOP_COUNT)/src
+TOP_COUNT_ENV = BLOCK=trk_top BUILD_DIR=$(abspath $(TOP_COUNT)) ABSTRACT_DIR=$(abspath $(BAND_ECO))/abstract NUM_THREADS=$(ECO_THREADS)
+run_count_openroad = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(TOP_COUNT)/logs/$(1).log $(2) > /dev/null
+inputs_count_source = $(ECO_PATCH) $(COUNT_PATCH) flow/trk_band/eco_design.py $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py designs/*.json tests/*.py tests/cases/*/*))
+inputs_count_synth = $(inputs_top_synth) $(STAMPS)/count_source.sum
+inputs_count_edit = $(call session,top) flow/trk_band/eco_edits.py flow/trk_top/eco_count.tcl flow/trk_top/legalize.tcl
+COUNT_RTL = $(call rtl_files_at,$(TOP_COUNT)/trk_top.json)
+.PHONY: count-source synth-top-count eco-count count-checks count-compare count-floorplan count-em count-scan \
+        count-flat-timing count-simulation
+
+count-source: $(TOP_COUNT)/trk_top.json
+synth-top-count: $(TOP_COUNT)/1_synth.v
+eco-count: $(TOP_COUNT)/6_final.gds $(TOP_COUNT)/abstract/trk_top.lef $(TOP_COUNT)/reports/clock_slow.txt
+
+$(TOP_COUNT)/trk_top.json: $(STAMPS)/count_source.sum
+	rm -rf $(COUNT_SRC)
+	mkdir -p $(COUNT_SRC)/tests
+	cp -r rtl tb model designs doc $(COUNT_SRC)/
+	cp -r tests/cases tests/test_model.py $(COUNT_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(COUNT_SRC) < $(ECO_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(COUNT_SRC) < $(COUNT_PATCH)
+	cd $(COUNT_SRC) && $(PYTHON) -m model.gen_cases band_l5_blank $(COUNT_CASES) --out tests/cases
+	for block in trk_band trk_top; do \
+	  $(PYTHON) flow/trk_band/eco_design.py $(COUNT_SRC)/designs/$$block.json $(TOP_COUNT)/$$block.json $(COUNT_SRC) || exit 1; \
+	done
+
+# Both netlists go to JSON, the partition's slow view declaring the black box's pins. The frozen one
+# lets the edits take unchanged logic from the frozen nets of the same function.
+CELL_LIB = $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+count_json = $(YOSYS) -q -p "read_liberty -lib $(CELL_LIB) $(TOP_SRAMS:%=$(SRAM_VIEWS)/lib/%_slow_1p08V_125C.lib) \
+  $(BAND_ECO)/abstract/trk_band_slow.lib; read_verilog $(1); write_json $(2)"
+$(TOP_COUNT)/1_synth.v: $(TOP_COUNT)/trk_top.json $(STAMPS)/count_synth.sum
+	mkdir -p $(TOP_COUNT)/logs
+	$(TOP_COUNT_ENV) RTL_FILES="$(COUNT_RTL)" $(YOSYS) -q -l $(TOP_COUNT)/logs/1_synth.log -c flow/common/synth.tcl > /dev/null
+	cat $(TOP_COUNT)/reports/synth_cells.txt
+	$(call count_json,$@,$(TOP_COUNT)/1_synth.json)
+	$(call count_json,$(TOP_ECO)/6_final.v,$(TOP_COUNT)/frozen.json)
+
+$(TOP_COUNT)/eco_edits.txt: $(TOP_COUNT)/1_synth.v $(TOP_ECO)/6_final.v flow/trk_band/eco_edits.py
+	$(PYTHON) flow/trk_band/eco_edits.py --top trk_top --patched $(TOP_COUNT)/1_synth.json --frozen $(TOP_ECO)/6_final.v \
+	  --frozen-json $(TOP_COUNT)/frozen.json --liberty $(CELL_LIB) --out $@ > $(TOP_COUNT)/reports/eco_edits.txt
+	head -12 $(TOP_COUNT)/reports/eco_edits.txt
+
+$(TOP_COUNT)/6_2_route.odb: $(TOP_ECO)/6_final.odb $(BAND_ECO)/abstract/trk_band.lef $(TOP_COUNT)/eco_edits.txt $(STAMPS)/count_edit.sum
+	$(TOP_COUNT_ENV) FROZEN_DB=$(abspath $(TOP_ECO))/6_final.odb ECO_EDITS=$(abspath $(TOP_COUNT))/eco_edits.txt \
+	  $(call run_count_openroad,eco,$(FLOW_DIR)/trk_top/eco_count.tcl)
+	cat $(TOP_COUNT)/reports/eco_routed_timing.txt
+
+$(TOP_COUNT)/6_final.odb: $(TOP_COUNT)/6_2_route.odb $(STAMPS)/top_final.sum
+	$(TOP_COUNT_ENV) $(call run_count_openroad,6_final,$(FLOW_DIR)/common/final.tcl)
+	cat $(TOP_COUNT)/reports/6_final_timing.txt
+
+$(TOP_COUNT)/6_final.gds: $(TOP_COUNT)/6_final.odb $(BAND_ECO)/6_final.gds $(STAMPS)/top_gds.sum
+	$(call top_gds,$(TOP_COUNT),$(BAND_ECO))
+	tail -1 $(TOP_COUNT)/logs/6_gds.log
+
+$(TOP_COUNT)/abstract/trk_top.lef: $(TOP_COUNT)/6_final.odb $(STAMPS)/top_abstract.sum
+	mkdir -p $(TOP_COUNT)/abstract
+	for corner in fast typ slow; do \
+	  $(TOP_COUNT_ENV) VIEW_DIR=$(abspath $(TOP_COUNT))/abstract SOURCE_STAGE=6_final VIEW_CORNER=$$corner \
+	    $(call run_count_openroad,abstract_$$corner,$(FLOW_DIR)/common/abstract.tcl) || exit 1; \
+	done
+
+# clock insertion, port-register spread and the worst setup endpoints at the slow corner
+$(TOP_COUNT)/reports/clock_slow.txt: $(TOP_COUNT)/6_final.odb flow/common/clock_report.tcl
+	$(TOP_COUNT_ENV) VIEW_CORNER=slow REPORT_OUT=$(abspath $@) REPORT_PATHS=20 \
+	  $(call run_count_openroad,clock_slow,$(FLOW_DIR)/common/clock_report.tcl)
+
+# The project's own checks on the top after both ECOs. Each is a target of its own, so that make -k
+# runs them all; the comparison comes last and fails until compare.py reads a top.
+EM_COUNT_RUN ?= $(BUILD)/signoff/trk_top_count
+count-checks: count-floorplan count-em count-scan count-flat-timing count-simulation count-compare
+
+count-floorplan:
+	$(TOP_COUNT_ENV) $(PYTHON) tests/check_floorplan.py --block trk_top --odb $(TOP_COUNT)/6_final.odb
+
+count-em:
+	$(PYTHON) tests/check_em.py --odb $(TOP_COUNT)/6_final.odb --lef $(KIT_VIEWS)/lef/sg13g2_tech.lef \
+	  $(EM_COUNT_RUN)/ir/VDD.current.csv $(EM_COUNT_RUN)/ir/VSS.current.csv
+
+count-scan:
+	SCAN_OUT=$(abspath $(TOP_COUNT))/scan bash tests/scan/run.sh trk_top $(TOP_COUNT)/6_final.odb $(BAND_ECO)/6_final.odb
+
+count-flat-timing:
+	$(PYTHON) tests/flat_timing/run.py trk_top --count --build $(BUILD) --out $(BUILD)/flat_timing_count
+
+count-simulation:
+	XCHECK_FILES="$(call rtl_files_at,$(TOP_COUNT)/trk_band.json)" bash tests/xcheck/run_band.sh
+	XCHECK_FILES="$(call rtl_files_at,$(TOP_COUNT)/trk_top.json)" bash tests/xcheck/run_top.sh
+	MONITOR_OUT=$(TOP_COUNT)/monitor DESIGN_JSON=$(TOP_COUNT)/trk_top.json bash tests/monitor/run.sh
+
+count-compare:
+	$(PYTHON) tests/eco/compare.py --frozen $(TOP_ECO)/6_final.odb --eco $(TOP_COUNT)/6_final.odb \
+	  --json $(TOP_COUNT)/reports/compare.json
 
 # later stages
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, the ECO of both, a whole

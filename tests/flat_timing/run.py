@@ -43,6 +43,12 @@ ECO_PRESETS = {
                      spef="{build}/trk_band_eco/6_final_{corner}.spef"),
 }
 
+# the top after the blanked-count ECO as well, over the partitions after theirs
+COUNT_PRESETS = {
+    "trk_top": dict(ECO_PRESETS["trk_top"], netlist="{build}/trk_top_count/6_final.v",
+                    spef="{build}/trk_top_count/6_final_{corner}.spef"),
+}
+
 # sections of session.tcl's log, in order
 SETUP_SECTIONS = ["libraries", "netlists", "parasitics", "constraints"]
 
@@ -545,7 +551,10 @@ def main():
     parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"),
                         help="replaces the default modes")
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
-    parser.add_argument("--eco", action="store_true", help="default inputs after the pulse-blanking ECO")
+    configuration = parser.add_mutually_exclusive_group()
+    configuration.add_argument("--eco", action="store_true", help="default inputs after the pulse-blanking ECO")
+    configuration.add_argument("--count", action="store_true",
+                               help="default inputs after the blanked-count ECO of the top (trk_top only)")
     parser.add_argument("--build", default="build", help="build folder of the default inputs (default build)")
     parser.add_argument("--out", default="build/flat_timing", help="output folder (default build/flat_timing)")
     parser.add_argument("--jobs", type=int, default=3, help=f"sessions at a time, 1 to {MAX_JOBS}")
@@ -560,7 +569,7 @@ def main():
             print(f"FLAT TIMING FAIL: {reason}")
         sys.exit(1)
 
-    presets = ECO_PRESETS if args.eco else PRESETS
+    presets = COUNT_PRESETS if args.count else ECO_PRESETS if args.eco else PRESETS
     preset = presets.get(args.design, {})
     build = args.build.rstrip("/")
     netlist = args.netlist or preset.get("netlist", "").replace("{build}", build)
