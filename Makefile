@@ -373,6 +373,7 @@ clock-reports:
 	  $(call clock_report,$(TOP_ENV),$(TOP),$$corner) || exit 1; \
 	  $(call clock_report,$(BAND_ECO_ENV),$(BAND_ECO),$$corner) || exit 1; \
 	  $(call clock_report,$(TOP_ECO_ENV),$(TOP_ECO),$$corner) || exit 1; \
+	  $(call clock_report,$(TOP_COUNT_ENV),$(TOP_COUNT),$$corner) || exit 1; \
 	done
 
 size-report:
@@ -380,7 +381,9 @@ size-report:
 	  --label frozen --out $(BUILD)/size_frozen.txt > /dev/null
 	$(OPENROAD) -python -no_splash -exit flow/common/count_cells.py --band $(BAND_ECO)/6_final.odb --top $(TOP_ECO)/6_final.odb \
 	  --label "after the ECO" --out $(BUILD)/size_eco.txt > /dev/null
-	cat $(BUILD)/size_frozen.txt $(BUILD)/size_eco.txt
+	$(OPENROAD) -python -no_splash -exit flow/common/count_cells.py --band $(BAND_ECO)/6_final.odb --top $(TOP_COUNT)/6_final.odb \
+	  --label "after both ECOs" --out $(BUILD)/size_count.txt > /dev/null
+	cat $(BUILD)/size_frozen.txt $(BUILD)/size_eco.txt $(BUILD)/size_count.txt
 
 # checks after the ECO: the comparison with the frozen partition, scan, flat timing, supply grid
 # current, floorplan and the simulation checks on the patched RTL
@@ -490,7 +493,7 @@ $(TOP_COUNT)/reports/clock_slow.txt: $(TOP_COUNT)/6_final.odb flow/common/clock_
 # The project's own checks on the top after both ECOs. Each is a target of its own, so that make -k
 # runs them all; the comparison comes last and fails until compare.py reads a top.
 EM_COUNT_RUN ?= $(BUILD)/signoff/trk_top_count
-count-checks: count-floorplan count-em count-scan count-flat-timing count-simulation count-compare
+count-checks: count-floorplan count-em count-scan count-flat-timing count-simulation count-compare eco-compare-selftest-top
 
 count-floorplan:
 	$(TOP_COUNT_ENV) $(PYTHON) tests/check_floorplan.py --block trk_top --odb $(TOP_COUNT)/6_final.odb
@@ -514,24 +517,50 @@ count-compare:
 	$(PYTHON) tests/eco/compare.py --frozen $(TOP_ECO)/6_final.odb --eco $(TOP_COUNT)/6_final.odb \
 	  --json $(TOP_COUNT)/reports/compare.json
 
+# hand-off views after both ECOs: the partition after its ECO and the top after its own
+HANDOFF_COUNT := $(BUILD)/handoff_count
+.PHONY: handoff-count
+handoff-count: $(BAND_ECO)/6_final.gds $(BAND_ECO)/abstract/trk_band.lef $(TOP_COUNT)/6_final.gds $(TOP_COUNT)/abstract/trk_top.lef
+	rm -rf $(HANDOFF_COUNT)
+	for source in $(BAND_ECO):trk_band $(TOP_COUNT):trk_top; do \
+	  block=$${source#*:}; source=$${source%%:*}; out=$(HANDOFF_COUNT)/$$block; mkdir -p $$out; \
+	  cp $$source/6_final.gds $$out/$$block.gds; \
+	  cp $$source/6_final.v $$out/$$block.v; \
+	  cp $$source/6_final.odb $$out/$$block.odb; \
+	  cp $$source/abstract/$$block.lef $$out/$$block.lef; \
+	  for corner in slow typ fast; do \
+	    cp $$source/abstract/$${block}_$$corner.lib $$out/; \
+	    cp $$source/6_final_$$corner.spef $$out/$${block}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    BLOCK=$$block BUILD_DIR=$$(realpath $$source) ABSTRACT_DIR=$(abspath $(BAND_ECO))/abstract SDC_MODE=$$mode \
+	      SDC_OUT=$(abspath $(HANDOFF_COUNT))/$$block/$${block}_$$mode.sdc \
+	      $(call run_openroad,$$source,constraints_$$mode,constraints) || exit 1; \
+	  done; \
+	done
+	$(PYTHON) flow/common/manifest.py $(HANDOFF_COUNT) --target handoff-count
+	cat $(HANDOFF_COUNT)/manifest.txt
+
 # later stages
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, the ECO of both, a whole
 # sign-off run of each level, partition first, then the project's own checks on the final layouts,
 # frozen and after the ECO, and the clock and size reports of the final layouts.
 SO_DIR := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; make release applies the
-# release bars to all four runs, under which nothing may stand open
+# release bars to all five runs, under which nothing may stand open
 SIGNOFF_ARGS ?=
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
-signoff: handoff eco handoff-eco
+signoff: handoff eco handoff-eco eco-count handoff-count
 	signoff run signoff/trk_band.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 	signoff run signoff/trk_band_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band_eco $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top_eco $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
+	signoff run signoff/trk_top_count.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top_count $(SIGNOFF_ARGS)
+	$(MAKE) count-checks
 	$(MAKE) clock-reports size-report
 
 final-checks:
@@ -599,7 +628,7 @@ clean-top:
 # check, the early sign-off runs and the project's own simulation checks
 SO_CI := $(BUILD)/ci
 
-ci: test-model bench-band bench-top ci-flow early-band early-top own-checks
+ci: test-model test-model-count bench-band bench-top bench-count ci-flow early-band early-top own-checks
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_l2c_limits.py
@@ -609,6 +638,13 @@ bench-band:
 
 bench-top:
 	signoff run signoff/trk_top.toml --only lock,design,bench,coverage,mutants --out $(SO_CI)/top_function
+
+# release 1.1: the model's tests and the top bench on the sources with both patches
+test-model-count: $(TOP_COUNT)/trk_top.json
+	cd $(COUNT_SRC) && $(PYTHON) -m pytest -q tests/test_model.py
+
+bench-count: $(TOP_COUNT)/trk_top.json
+	signoff run signoff/trk_top_count.toml --only lock,design,bench,coverage,mutants --out $(SO_CI)/count_function
 
 early-band: $(BAND)/3_gplace.odb
 	signoff run signoff/trk_band.toml --early $(BAND)/3_gplace.odb --out $(SO_CI)/band_early
