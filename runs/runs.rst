@@ -267,3 +267,13 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - every ECO stage at ``ECO_THREADS`` (12) whatever ``NUM_THREADS`` says; ``make handoff-eco`` rebuilt at ``NUM_THREADS`` 4 and 8
      - setup +0.316 and +0.318 ns against the release's +0.367 ns; netlist, abstract LEF and SDC as released, databases, Liberty, SPEF and GDS differ; cause: two ``lsort`` on object handles in eco.tcl; a copy ordered by name gave the same bytes three times; 10 and 11 min
      - eco_threads
+   * - trk_band
+     - ECO with the ordering fix (working build)
+     - eco.tcl takes dead cells by name and touched nets in the order touched; ``make handoff-eco`` at ``NUM_THREADS`` 4 and 8, ECO at 12
+     - both hand-off sets identical to the byte (27 files); flow report setup +0.367 ns, hold +0.037 ns; netlist, LEF and SDC as 1.0, layout and Liberty new; 16 and 15 min
+     - eco_threads
+   * - both
+     - sign-off of the rebuilt partition ECO (working build)
+     - ``signoff run`` on trk_band_eco and trk_top_eco after the ordering fix, without the release bars
+     - SIGNOFF PASS, 31 and 32 checks; partition setup +0.367 ns, hold +0.046 ns, 162 frozen cells displaced (as 1.0)
+     - eco_threads
