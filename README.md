@@ -50,9 +50,11 @@ frozen and after the ECO, give SIGNOFF PASS under the release bars, and every
 own check passes on the rebuilt layouts; nothing stands in signoff/pending.
 Later commits change only documents, run records, the model tests and the
 `test-model` target, not the RTL, the flow scripts or the constraints.
-`make release NUM_THREADS=12` on a clean checkout repeats the run; the frozen
-stages gave the same layouts at 8, 10 and 12 threads, and the ECO stage only at
-the same count.
+The frozen stages gave the same layouts at 8, 10 and 12 threads. The
+partition's ECO stage did not repeat at all: it ordered two lists by object
+handle, which changes from session to session, so no rebuild gives 1.0's
+ECO placement and routing again (runs/eco_threads.rst). Release 1.1 fixes
+the order; see below.
 
 The hand-off views come from `make handoff` (frozen) and `make handoff-eco`
 (after the ECO), written into build/handoff/ and build/handoff_eco/ with a
