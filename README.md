@@ -65,6 +65,31 @@ is listed below.
 The RTL is frozen (commit b954960); the ECO's change is the patch in eco/,
 which make applies to a copy, and rtl/ stays as it is.
 
+## Release 1.1, in progress
+
+Release 1.1 makes the partitions' blanked-lane count readable by software.
+Each satellite's counts of its latest closed round, with that block's number
+and a valid bit per band, are kept in satellite-state word 6 and read through
+the new registers `BLANK_SAT`, `BLANK_COUNTS` and `BLANK_BLOCK`, which touch
+no satellite-state access register (doc/interface.rst, section Blanked
+counts; doc/plan.rst for where the counts are held). The change is
+eco/blank_count.patch, applied after the pulse-blanking patch to a copy of
+the frozen sources, and it is to land as a functional ECO of the routed top
+(flow/trk_top/eco_count.tcl, `make eco-count`), checked by its own sign-off
+configuration signoff/trk_top_count.toml.
+
+What stands:
+
+| Item | State | Run |
+|---|---|---|
+| RTL, model and bench | the count reads correctly through the register port against the model in the top bench (`blank`, `blank_poll`); bench 14 of 14, coverage 98.5% of lines and 97.0% of branches, mutants 27 of 30 and 17 of 20, aiding loop 39 cycles | `make bench-count` (runs/trk_top_count_1_function.rst), also in CI |
+| ECO thread count | every ECO stage runs at `ECO_THREADS` (12) whatever `NUM_THREADS` says | runs/eco_threads.rst |
+| Partition ECO repeats | the stage no longer orders by object handle; two rebuilds at `NUM_THREADS` 4 and 8 gave identical hand-off sets; netlist, LEF and SDC equal 1.0's, placement, routing and Liberty do not; SIGNOFF PASS again on trk_band_eco (+0.367 ns, +0.046 ns) and trk_top_eco (+0.030 ns, +0.041 ns) | runs/eco_threads.rst, working build |
+| GDS and SPEF | written without dates, so an identical rebuild gives identical files; the manifest lists any file that still carries one | runs/eco_threads.rst |
+| Top comparison | tests/eco/compare.py reads the top too and its self-test fails on each of nine bad inputs | `make eco-compare-selftest-top` |
+| Top ECO layout | not done: the edits are proved and placed, but the stage has not reached a routed database yet | not signed off |
+| Release 1.1 run | not started | |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -103,16 +128,16 @@ needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an
   of the dump receiver that launches into them, and band 4's ingress
   registers 0.39 ns ahead of the port registers' mean
   (runs/trk_top_10_margin.rst, with what would be tried first).
-- The blanked-lane count reaches no output of the top, because its dump
-  receivers drop the header's spare byte, so software cannot read it. Only
-  the partition bench checks the count, and a top mutant of it survives for
-  that reason. It stays so in release 1.0 (doc/integration.rst).
-- The ECO's dead-logic sweep also removed the partition's 98 clock-tree load
-  cells (`clkload*`), whose outputs are unconnected by design. They are 98
-  of the 162 removed frozen cells; the partition's register clock arrival
-  moved by 7 ps on the mean (slow corner), and sign-off passes. The sweep
-  should take only cells whose loads the ECO removed; the fix changes the ECO
-  layout and needs its sign-off record made again.
+- In release 1.0 the blanked-lane count reaches no output of the top,
+  because its dump receivers drop the header's spare byte. Release 1.1
+  carries it to the register port in RTL and bench (the top's mutant of it is
+  now caught), but not yet in a routed and signed-off top.
+- The partition ECO's dead-logic sweep also removed the partition's 98
+  clock-tree load cells (`clkload*`), whose outputs are unconnected by design.
+  They are 98 of the 162 removed frozen cells; the partition's register clock
+  arrival moved by 7 ps on the mean (slow corner), and sign-off passes. The
+  partition's ECO keeps this sweep, so that its netlist stays as released;
+  the top's ECO stage sweeps only cells whose loads its edits removed.
 - L2C's carrier can stay near the Costas discriminator's null after lock: in
   the top_phase case the L2C channel ends its 16 blocks at 0.2275 cycle of
   error, 6 of 13 blocks beyond 0.2 cycle, and settles below 0.1 cycle 10
