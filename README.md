@@ -115,10 +115,12 @@ is the project's sign-off.
     make ci
 
 It runs the model's unit tests and the L2C limit tests, `signoff run --only
-lock,design,bench,coverage,mutants` on both levels, the partition's synthesis, floorplan and global placement with the
-floorplan check, the top's synthesis, and `signoff run --early` on both
-levels, the four-state and loop-monitor checks. `.ci/run` installs what it
-needs and calls it; on a clean clone it took about 10 minutes at 8 threads on an idle machine, and under 25 minutes beside the top's sign-off run.
+lock,design,bench,coverage,mutants` on both levels and on the top after both
+ECOs (with the model's tests on those sources), the partition's synthesis,
+floorplan and global placement with the floorplan check, the top's
+synthesis, and `signoff run --early` on both levels, the four-state and
+loop-monitor checks. `.ci/run` installs what it needs and calls it; on a
+clean clone it took 12 minutes at 8 threads.
 
 ## Open items
 
