@@ -277,3 +277,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - ``signoff run`` on trk_band_eco and trk_top_eco after the ordering fix, without the release bars
      - SIGNOFF PASS, 31 and 32 checks; partition setup +0.367 ns, hold +0.046 ns, 162 frozen cells displaced (as 1.0)
      - eco_threads
+   * - trk_top
+     - release 1.1 function (blanked counts)
+     - eco/blank_count.patch after the pulse-blanking patch; ``signoff run signoff/trk_top_count.toml --only lock,design,bench,coverage,mutants``
+     - bench 14 of 14 (``blank``, ``blank_poll`` new); coverage 98.50% lines, 97.03% branches; mutants 27 of 30 and 17 of 20 (1.0's count survivor caught); aiding loop 39 cycles; 14 hand-made faults of the new logic caught
+     - trk_top_count_1_function
