@@ -282,3 +282,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - eco/blank_count.patch after the pulse-blanking patch; ``signoff run signoff/trk_top_count.toml --only lock,design,bench,coverage,mutants``
      - bench 14 of 14 (``blank``, ``blank_poll`` new); coverage 98.50% lines, 97.03% branches; mutants 27 of 30 and 17 of 20 (1.0's count survivor caught); aiding loop 39 cycles; 14 hand-made faults of the new logic caught
      - trk_top_count_1_function
+   * - trk_top
+     - release 1.1 ECO stage, runs A to C
+     - flow/trk_top/eco_count.tcl on the routed top with the partition's ECO views; edits of the patched synthesis
+     - not routed: the edits copy the memory's whole port select (1,382 cells, 938 frozen removed), on the top's worst paths; repair estimate -2.061 ns; global route congestion (GRT-0232) or 23,684 detailed-route markers
+     - trk_top_count_2_eco_stage
