@@ -87,7 +87,7 @@ What stands:
 | Partition ECO repeats | the stage no longer orders by object handle; two rebuilds at `NUM_THREADS` 4 and 8 gave identical hand-off sets; netlist, LEF and SDC equal 1.0's, placement, routing and Liberty do not; SIGNOFF PASS again on trk_band_eco (+0.367 ns, +0.046 ns) and trk_top_eco (+0.030 ns, +0.041 ns) | runs/eco_threads.rst, working build |
 | GDS and SPEF | written without dates, so an identical rebuild gives identical files; the manifest lists any file that still carries one | runs/eco_threads.rst |
 | Top comparison | tests/eco/compare.py reads the top too and its self-test fails on each of nine bad inputs | `make eco-compare-selftest-top` |
-| Top ECO layout | not done: the edits are proved and placed, but the stage has not reached a routed database yet | not signed off |
+| Top ECO layout | not done: the edits are proved and placed, but no run has reached a routed database. The edits copy the memory's whole port select, which lies on the top's worst paths (2 ns short after repair) and crowds the routing | runs/trk_top_count_2_eco_stage.rst, not signed off |
 | Release 1.1 run | not started | |
 
 ## Layout of the repository
