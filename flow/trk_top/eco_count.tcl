@@ -484,10 +484,18 @@ if {[llength $unplaced]} {
 # The first places follow whichever neighbour was placed first, which scatters a deep cone. Each new
 # cell then moves to the weighted mean of all its neighbours, new ones included, until the places
 # settle, as in a quadratic placement between the frozen cells.
-set neighbours [dict create]
+# Frozen neighbours and partition pins stay where they are, so their places are read once.
 set free [lmap inst $new_insts {expr {[dict exists $anchored $inst] ? [continue] : $inst}}]
+set moving [dict create]
 foreach inst $free {
-  set list {}
+  dict set moving $inst 1
+}
+set neighbours [dict create]
+foreach inst $free {
+  set fixed_weight 0.0
+  set fixed_x 0.0
+  set fixed_y 0.0
+  set others {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![small_signal_net $net] || [llength [$net getITerms]] < 2} {
@@ -495,28 +503,31 @@ foreach inst $free {
     }
     set weight [expr {1.0 / ([llength [$net getITerms]] - 1)}]
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lappend list $other $weight
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {[dict exists $moving $neighbour]} {
+        lappend others $neighbour $weight
+      } else {
+        lassign [pin_place $other] x y
+        set fixed_weight [expr {$fixed_weight + $weight}]
+        set fixed_x [expr {$fixed_x + $weight * $x}]
+        set fixed_y [expr {$fixed_y + $weight * $y}]
       }
     }
   }
-  dict set neighbours $inst $list
+  dict set neighbours $inst [list $fixed_weight $fixed_x $fixed_y $others]
 }
 set place [dict create]
-foreach inst $new_insts {
+foreach inst $free {
   dict set place $inst [inst_center $inst]
 }
 for {set iteration 0} {$iteration < 200} {incr iteration} {
   foreach inst $free {
-    set total 0.0
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach {other weight} [dict get $neighbours $inst] {
-      if {[dict exists $place [$other getInst]] && ![[[$other getInst] getMaster] isBlock]} {
-        lassign [dict get $place [$other getInst]] x y
-      } else {
-        lassign [pin_place $other] x y
-      }
+    lassign [dict get $neighbours $inst] total sum_x sum_y others
+    foreach {other weight} $others {
+      lassign [dict get $place $other] x y
       set total [expr {$total + $weight}]
       set sum_x [expr {$sum_x + $weight * $x}]
       set sum_y [expr {$sum_y + $weight * $y}]
@@ -747,12 +758,13 @@ dict for {target members} $segments {
 utl::info FLW 147 "ECO: [llength $scan_insts] new flops go into the scan chains in $segment_count segments"
 
 # frozen nets with new loads
-# A critical frozen net, or one that the edits gave three new loads or more, keeps one new load only:
-# a buffer beside its driver, which drives the new cells. The worst paths then carry what they were
-# timed with plus one small input near the driver, and the new logic is repaired on nets of its own.
-# A frozen net with one or two new loads and room in its slack keeps them, since a buffer for each
-# of the thousand or so would crowd the routed rows. Scan enables are left alone, since scan_en is
-# held in both sign-off modes.
+# A critical frozen net, one that the edits gave three new loads or more, or one that feeds a new
+# flop keeps one new load only: a buffer beside its driver, which drives the new cells. The worst
+# paths then carry what they were timed with plus one small input near the driver, and the new logic
+# is repaired on nets of its own, hold buffers for the new flops among it. A frozen net with one or
+# two new gate loads and room in its slack keeps them, since a buffer for each of the thousand or so
+# would crowd the routed rows. Scan enables are left alone, since scan_en is held in both sign-off
+# modes.
 proc is_new {inst} {
   return [dict exists $::new_names [$inst getName]]
 }
@@ -783,15 +795,21 @@ foreach net [$block getNets] {
   }
   set loads {}
   set enables 1
+  set flops 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_new [$iterm getInst]]} {
       lappend loads $iterm
-      if {[[$iterm getMTerm] getName] ne "SCE"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ne "SCE"} {
         set enables 0
+      }
+      if {$pin in {D SCD}} {
+        incr flops
       }
     }
   }
-  if {![llength $loads] || $enables || ([llength $loads] < 3 && ![dict exists $critical_nets [$net getName]])} {
+  if {![llength $loads] || $enables
+      || ([llength $loads] < 3 && !$flops && ![dict exists $critical_nets [$net getName]])} {
     continue
   }
   if {[dict exists $critical_nets [$net getName]]} {
@@ -842,7 +860,10 @@ proc renew_wires {insts} {
   return $destroyed
 }
 utl::info FLW 148 "ECO: wires of [renew_wires $new_insts] nets taken out"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+# The top's global route leaves overflow to the detailed router after five rip-up rounds, and so do
+# the incremental routes here: without the bound, the first one was still ripping up after 45 minutes.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build/reports/eco_congestion.rpt
 
 # Placement estimates, since the frozen nets come without global routes.
 estimate_parasitics -placement
@@ -880,9 +901,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Removing a buffer, swapping pins or cloning a gate would reconnect a held net, which the database
+# refuses (ODB-0373), so repair sizes and buffers only.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 40
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 20 -skip_buffer_removal -skip_pin_swap \
+  -skip_gate_cloning
 repair_timing -hold -hold_margin 0.1
 foreach inst $held {
   $inst setDoNotTouch 0
@@ -900,7 +924,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 149 "ECO: repair added [llength $repaired] cells, wires of [renew_wires $repaired] nets taken out"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion_repair.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build/reports/eco_congestion_repair.rpt
 global_connect
 estimate_parasitics -placement
 report_stage_timing eco_repair
@@ -951,7 +976,7 @@ if {$violations > 0} {
   lock_frozen
   legalize_top
   unlock_frozen
-  global_route -end_incremental
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
   detailed_route {*}$route_options
   set violations [check_antennas]
   utl::info FLW 151 "ECO: $buffers buffers at SRAM inputs leave $violations antenna nets"
