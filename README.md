@@ -88,7 +88,7 @@ What stands:
 | GDS and SPEF | written without dates, so an identical rebuild gives identical files; the manifest lists any file that still carries one | runs/eco_threads.rst |
 | Top comparison | tests/eco/compare.py reads the top too and its self-test fails on each of nine bad inputs | `make eco-compare-selftest-top` |
 | Top ECO layout | not done: the edits are proved and placed, but no run has reached a routed database. The edits copy the memory's whole port select, which lies on the top's worst paths (2 ns short after repair) and crowds the routing | runs/trk_top_count_2_eco_stage.rst, not signed off |
-| Release 1.1 run | not started | |
+| Release 1.1 run | not started; signoff/pending lists the checks of trk_top_count that need the layout | |
 
 ## Layout of the repository
 
