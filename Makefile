@@ -544,7 +544,8 @@ handoff-count: $(BAND_ECO)/6_final.gds $(BAND_ECO)/abstract/trk_band.lef $(TOP_C
 # later stages
 # Sign-off from a clean checkout: both levels to GDS and their hand-off views, the ECO of both, a whole
 # sign-off run of each level, partition first, then the project's own checks on the final layouts,
-# frozen and after the ECO, and the clock and size reports of the final layouts.
+# frozen and after the ECO. Release 1.1's top ECO and its sign-off come last, so that a miss there
+# leaves the runs of release 1.0's four configurations whole. Then the clock and size reports.
 SO_DIR := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv; make release applies the
 # release bars to all five runs, under which nothing may stand open
@@ -552,13 +553,14 @@ SIGNOFF_ARGS ?=
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_ARGS=--release
-signoff: handoff eco handoff-eco eco-count handoff-count
+signoff: handoff eco handoff-eco
 	signoff run signoff/trk_band.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top $(SIGNOFF_ARGS)
 	$(MAKE) final-checks
 	signoff run signoff/trk_band_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_band_eco $(SIGNOFF_ARGS)
 	signoff run signoff/trk_top_eco.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top_eco $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
+	$(MAKE) eco-count handoff-count
 	signoff run signoff/trk_top_count.toml -j $(NUM_THREADS) --out $(SO_DIR)/trk_top_count $(SIGNOFF_ARGS)
 	$(MAKE) count-checks
 	$(MAKE) clock-reports size-report
