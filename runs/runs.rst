@@ -285,5 +285,5 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
    * - trk_top
      - release 1.1 ECO stage, runs A to C
      - flow/trk_top/eco_count.tcl on the routed top with the partition's ECO views; edits of the patched synthesis
-     - not routed: the edits copy the memory's whole port select (1,382 cells, 938 frozen removed), on the top's worst paths; repair estimate -2.061 ns; global route congestion (GRT-0232) or 23,684 detailed-route markers
+     - not routed: the edits copy the memory's whole port select (1,382 cells, 938 frozen removed), on the top's worst paths; repair estimate -2.061 ns; global route congestion (GRT-0232), or detailed route stalled at 1,150 markers after 10 rounds
      - trk_top_count_2_eco_stage

@@ -69,10 +69,12 @@ Runs
      - incremental global route, stopped
      - ``GRT-0232 Routing congestion too high`` after 55 minutes
    * - C, real patch
-     - as B with more tap buffers on frozen nets, 8 threads
-     - detailed route, round 0
+     - as B with more tap buffers on frozen nets and bounded congestion
+       rounds in the incremental global routes, 8 threads
+     - detailed route, still running when this was written
      - repair estimate setup -2.061 ns (TNS -133 ns), fast hold -0.100 ns;
-       23,684 markers after round 0
+       23,684, 6,118, 5,797, 1,811, 1,380, 1,255, 1,163, 1,161, 1,150 and
+       1,150 markers in rounds 0 to 9
 
 Cause
 -----
@@ -85,7 +87,8 @@ round's opening to the memory's address (+0.030 ns frozen), and the copy is
 placed by the stage's own placer among routed rows, not by synthesis and a
 full placement. The stage therefore rebuilds the top's most critical logic,
 2 ns short after repair, and re-wires 2,390 nets in the most crowded part of
-the die, which is why global and detailed routing do not converge.
+the die, which is why global routing overflows and detailed routing stalls at
+about 1,150 markers.
 
 Next attempt
 ------------
