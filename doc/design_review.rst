@@ -187,9 +187,9 @@ reading of its own against the same rules. Its four findings:
        satellite. An idle channel gets no write-back at all.
      - high
      - A count is kept only for the bands whose dumps the round took, each
-       with a valid bit, copied when that band's lock test runs. Word 6
-       holds them and the block number; reset and handover clear it, and
-       the load reads 0 while the satellite is not valid.
+       with a valid bit, copied when that band's lock test runs. The count
+       store's entry of the satellite holds them and the block number;
+       reset, handover and a host write of word 0 clear it.
      - ``blank`` (L1-only satellite with pulses on band 4); ``blank_poll``
        (handover of a channel in use)
    * - B2

@@ -400,7 +400,8 @@ made the top perform twice gives the same result. Addresses not listed read
      - RW
      - 0
      - [3:0] satellite (channel); a write loads that satellite's blanked
-       counts into ``BLANK_COUNTS`` and ``BLANK_BLOCK``
+       counts into ``BLANK_COUNTS`` and ``BLANK_BLOCK`` in the cycle of the
+       write
    * - 0x19
      - ``BLANK_COUNTS``
      - RO
@@ -414,10 +415,9 @@ made the top perform twice gives the same result. Addresses not listed read
      - [7:0] block sequence of those counts; [11:8] valid bits, band 1 in
        bit 8
 
-A write to ``RAW_GO``, ``SAT_CMD`` or ``BLANK_SAT`` is acknowledged only
-when it has been carried out: a raw write once every selected partition has
-taken the record, a satellite-state access or a count load once the memory
-port was free. A ``RAW_GO`` while ``STATUS.RAW_BUSY`` is 1 therefore waits.
+A write to ``RAW_GO`` or ``SAT_CMD`` is acknowledged only when it has been
+carried out: a raw write once every selected partition has taken the record,
+a satellite-state access once the memory port was free. A ``RAW_GO`` while ``STATUS.RAW_BUSY`` is 1 therefore waits.
 
 The ``LOOP_*`` monitor measures each satellite's aiding loop: from the cycle
 in which the first beat of its last-arriving dump leaves its partition to the
@@ -678,8 +678,8 @@ that software can match the counts to the measurement records of the same
 block (the records' block field) and judge how much of a band the pulses
 took.
 
-When a satellite's round closes with its write-back, the estimator also
-writes satellite-state word 6:
+The counts are kept in a store of registers, one 44-bit entry per channel,
+and not in the satellite-state memory:
 
 .. list-table::
    :header-rows: 1
@@ -694,29 +694,38 @@ writes satellite-state word 6:
    * - 43:40
      - valid bits, bit 40 + b - 1 set when the round took band b's dump
 
-Other bits are written 0. A round takes every used band's dump of its
-block, so after a normal round the valid bits equal the used mask. A round
-that is dropped (a used band's dump missing when the next band 1 dump
-arrives) writes nothing, and word 6 keeps the previous round's counts with
-their older block number. Reset clears word 6 with the rest of the memory,
-and a handover clears it with words 2 to 7, so a new satellite reads as not
-valid until its first round has closed.
+When a satellite's round closes, its entry takes the round's counts, block
+and valid bits in the cycle in which the write-back writes word 0. A round
+takes every used band's dump of its block, so after a normal round the valid
+bits equal the used mask. A round that is dropped (a used band's dump
+missing when the next band 1 dump arrives) writes nothing, and the entry
+keeps the previous round's counts with their older block number.
+
+An entry clears (all 44 bits read 0):
+
+- after reset;
+- while a handover writes the satellite state of its channel, so a new
+  satellite reads as not valid until its first round has closed;
+- in the cycle after a host write of the satellite's word 0 (``SAT_CMD``
+  with bit 0 set and word 0 in ``SAT_ADDR``) reaches the memory, so a
+  channel that the host stops reads as not valid. A round whose write-back
+  reaches the memory after that write sets the entry again, as its word 0
+  also lands after the host's.
+
+An idle channel, never handed over since reset, therefore reads as not
+valid, and a band outside the used set reads valid 0 and count 0.
+Satellite-state word 6 stays reserved and reads 0.
 
 The host reads the counts through their own registers and never through
 ``SAT_ADDR`` and ``SAT_DATA``, so a count poll can come between the writes
 of a seed without disturbing it:
 
-1. Write the satellite number to ``BLANK_SAT``. The top reads word 6 of
-   that satellite in the next free cycle of the memory port and loads
-   ``BLANK_COUNTS`` and ``BLANK_BLOCK`` from it in one step, then
-   acknowledges the write.
+1. Write the satellite number to ``BLANK_SAT``. In the cycle of the write
+   the top loads ``BLANK_COUNTS`` and ``BLANK_BLOCK`` from that satellite's
+   entry in one step, and acknowledges the write like any register write.
 2. Read ``BLANK_COUNTS`` and ``BLANK_BLOCK``, in either order. Both reads
-   are free of side effects and return the same word until the next write of
-   ``BLANK_SAT``.
-
-While a satellite's valid bit (word 0 bit 61) is 0 the load gives 0 in all
-three fields, so an idle channel, or one that the host has stopped, reads as
-not valid. A band outside the used set reads valid 0 and count 0.
+   are free of side effects and return the same entry until the next write
+   of ``BLANK_SAT``.
 
 For example, take an L1-only satellite on channel 5 whose block 0x2C has
 finished, with thresholds set on bands 3 and 4 and pulses on both. After a
@@ -725,9 +734,9 @@ for band 1) and ``BLANK_COUNTS`` reads band 1's count in bits 7:0 and 0
 elsewhere, although the channel's band 4 dump carried pulses: band 4 is not
 used, so its count is not taken.
 
-The count word does not change the estimator's timing on the aiding path.
-Its write is one more cycle at the end of the write-back, after the rate
-updates have gone out, so the aiding loop stays as before (39 cycles).
+Neither keeping nor reading the counts takes a cycle of the satellite-state
+memory's port, and the round keeps its length, so the aiding loop stays as
+before (39 cycles).
 
 Where requests meet
 -------------------
@@ -761,16 +770,20 @@ Where requests meet
        order is free).
    * - ``BLANK_SAT`` load against the estimator's write-back of the same
        satellite
-     - The load takes whichever word 6 the memory holds in its cycle: the
-       previous round's or the new one, each whole, with its own block
-       number (the order is free).
+     - The load takes the entry as it stands in the cycle of the
+       ``BLANK_SAT`` write: the previous round's or the new one, each whole,
+       with its own block number (the order is free).
    * - Count load between the writes of ``SAT_ADDR``, ``SAT_DATA_LO``,
        ``SAT_DATA_HI`` and ``SAT_CMD``
      - The satellite-state registers keep their values, and the following
        ``SAT_CMD`` acts on them as if no load had come between.
    * - ``BLANK_SAT`` load against a handover of the same channel
      - The load gives either the old satellite's counts, taken before the
-       handover wrote word 6, or all zeros; never a mixture.
+       handover wrote the satellite state, or all zeros; never a mixture.
+   * - Host write of word 0 against the estimator's write-back of the same
+       satellite
+     - The entry follows the memory: it is cleared if the host's write
+       lands last, and holds the round's counts if the write-back does.
    * - Register access while ``rst_n`` is asserted
      - Not acknowledged until the clock domain is out of reset, then
        performed.

@@ -393,10 +393,6 @@ channel c and written back after the satellite's aiding.
    * - 2 to 5
      - 63:0
      - last rates sent to band 1 to 4, ``{code_rate, carrier_rate}``
-   * - 6
-     - 43:0
-     - blanked counts of the last closed round, with its block and valid
-       bits (release 1.1, doc/interface.rst, section Blanked counts)
    * - 8 to 11
      - 29:0
      - band 1 to 4 code family [29:27] and seed [26:0], written by the host
@@ -483,30 +479,40 @@ round's update. A satellite whose valid bit is 0 is skipped.
 Blanked counts
 ~~~~~~~~~~~~~~
 
-Release 1.1 keeps each satellite's blanked counts in satellite-state word 6,
-which was spare and which the handover already clears. We chose the memory
-over registers because 16 satellites of 44 bits would take about 700
-registers with their multiplexers, all placed into a routed top, whereas the
-memory needs one more write in a round that already writes up to six words.
-The dump receivers keep the header's count byte beside the block field, the
-estimator copies each taken band's count when that band's lock test runs
-(phase 7, the same point at which it takes the reference block), and the
-write-back ends with word 6. The copy reads registers that hold still for at
-least 576 cycles, so it adds nothing to the paths from the receivers'
-``record_valid``, which are the top's worst.
+Release 1.1 keeps each satellite's blanked counts in a store of registers
+(``trk_blank_store``), 16 entries of 44 bits, beside the satellite-state
+memory. The memory would have needed about 700 fewer registers, but every
+way into it changes its port: a new write or read slot changes the request
+and grant logic, and new data in an existing write changes the data and mask
+multiplexers. That logic lies on the top's worst paths, from the dump
+receivers' ``record_valid`` through the round's opening to the memory's
+address pins, and an ECO of the routed top would have to rebuild it among
+routed rows (see runs/trk_top_count_2_eco_stage.rst). The store leaves the
+port, its grant logic and its occupancy exactly as in release 1.0: per block
+of 12,288 cycles the estimator uses at most 16 x (2 reads + 6 writes) = 128
+cycles.
 
-The port of the satellite-state memory has one access a cycle. Per block of
-12,288 cycles the estimator uses at most 16 x (2 reads + 7 writes) = 144
-cycles, 1.2% of the port, against 128 before; a handover uses 4 reads, up to
-4 seed reads and 8 writes once, and each host access or count load one
-cycle. The estimator keeps its priority, and the extra write comes after the
-rate updates have been issued, so the aiding loop is unchanged.
+The dump receivers keep the header's count byte beside the block field, and
+the estimator copies each taken band's count when that band's lock test
+runs (phase 7, the same point at which it takes the reference block). The
+copy reads registers that hold still for at least 576 cycles, so it adds
+nothing to the paths from the receivers' ``record_valid``. The entry is
+written one cycle after ``rates_done``, with the write-back's word 0, from a
+register of its own, so the write enables load no existing net of the
+round.
 
-A count load uses the host's port slot with its own address (the selected
-satellite, word 6) and loads only ``BLANK_COUNTS`` and ``BLANK_BLOCK``. The
-memory keeps a copy of every satellite's valid bit, taken on each write of
-word 0 like the lock bits, and the load clears all three fields while the
-satellite is not valid.
+A handover clears the entry while it writes the satellite state: the old
+satellite's write-back is over by then (the handover waits for it), and the
+new satellite's first round comes after the next replay. A host write of word
+0 clears the entry in the first cycle after the host's state machine leaves
+``SAT_WAIT``, that is one cycle after the port took the write, so that a
+write-back which the estimator's priority put before the host's write is
+cleared and one after it is kept. Both clears come from registers of the
+handover unit and the register file, not from the port's grant signals.
+
+A ``BLANK_SAT`` write loads ``BLANK_COUNTS`` and ``BLANK_BLOCK`` from a
+16-way multiplexer of the entries in the cycle of the write, and is
+acknowledged like any other register write.
 
 Aiding loop
 ~~~~~~~~~~~
