@@ -24,7 +24,7 @@ run_openroad = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) -log $(1)/logs
 run_top_openroad = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) -log $(TOP)/logs/$(1).log $(FLOW_DIR)/trk_top/$(2).tcl > /dev/null
 
 .PHONY: ci test-model bench-band bench-top early-band early-top own-checks synth-band floorplan-band gplace-band place-band abstract-band cts-band grt-band route-band final-band gds-band layout-band pictures-band \
-        synth-top floorplan-top gplace-top place-top cts-top grt-top route-top gds-top picture-top signoff handoff final-checks check-em-top \
+        synth-top floorplan-top gplace-top place-top cts-top grt-top route-top gds-top picture-top picture-count signoff handoff final-checks check-em-top \
         check-floorplan check-floorplan-band check-floorplan-top check-em-band ci-flow clean-band clean-top
 
 synth-band: $(BAND)/1_synth.v
@@ -231,6 +231,10 @@ handoff: $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(TOP)/6_final.gds $(
 picture-top: $(TOP)/4_place.odb flow/trk_top/picture.py
 	$(OPENROAD) -python -no_splash flow/trk_top/picture.py --odb $(TOP)/4_place.odb --png runs/trk_top_place.png
 
+# the top after both ECOs, the count store right of the estimator
+picture-count: $(TOP_COUNT)/6_final.odb flow/trk_top/picture.py
+	$(OPENROAD) -python -no_splash flow/trk_top/picture.py --odb $(TOP_COUNT)/6_final.odb --png runs/trk_top_count_place.png
+
 # routed top, drawn like the routed partition
 picture-top-route: $(TOP)/6_final.odb
 	PICTURE_ODB=$(TOP)/6_final.odb PICTURE_OUT=$(abspath $(TOP))/reports/picture.png PICTURE_WIDTH=1400 \
@@ -428,6 +432,7 @@ run_count_openroad = $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(T
 inputs_count_source = $(ECO_PATCH) $(COUNT_PATCH) flow/trk_band/eco_design.py $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py designs/*.json tests/*.py tests/cases/*/*))
 inputs_count_synth = $(inputs_top_synth) $(STAMPS)/count_source.sum
 inputs_count_edit = $(call session,top) flow/trk_band/eco_edits.py flow/trk_top/eco_count.tcl flow/trk_top/legalize.tcl
+inputs_count_repair = $(call session,top) flow/trk_top/eco_count_repair.tcl flow/trk_top/legalize.tcl flow/common/floorplan_utils.tcl
 COUNT_RTL = $(call rtl_files_at,$(TOP_COUNT)/trk_top.json)
 .PHONY: count-source synth-top-count eco-count count-checks count-compare count-floorplan count-em count-scan \
         count-flat-timing count-simulation
@@ -465,10 +470,14 @@ $(TOP_COUNT)/eco_edits.txt: $(TOP_COUNT)/1_synth.v $(TOP_ECO)/6_final.v flow/trk
 	  --frozen-json $(TOP_COUNT)/frozen.json --liberty $(CELL_LIB) --out $@ > $(TOP_COUNT)/reports/eco_edits.txt
 	head -12 $(TOP_COUNT)/reports/eco_edits.txt
 
-$(TOP_COUNT)/6_2_route.odb: $(TOP_ECO)/6_final.odb $(BAND_ECO)/abstract/trk_band.lef $(TOP_COUNT)/eco_edits.txt $(STAMPS)/count_edit.sum
+$(TOP_COUNT)/6_2_detail.odb: $(TOP_ECO)/6_final.odb $(BAND_ECO)/abstract/trk_band.lef $(TOP_COUNT)/eco_edits.txt $(STAMPS)/count_edit.sum
 	$(TOP_COUNT_ENV) FROZEN_DB=$(abspath $(TOP_ECO))/6_final.odb ECO_EDITS=$(abspath $(TOP_COUNT))/eco_edits.txt \
 	  $(call run_count_openroad,eco,$(FLOW_DIR)/trk_top/eco_count.tcl)
 	cat $(TOP_COUNT)/reports/eco_routed_timing.txt
+
+$(TOP_COUNT)/6_2_route.odb: $(TOP_COUNT)/6_2_detail.odb $(STAMPS)/count_repair.sum
+	$(TOP_COUNT_ENV) $(call run_count_openroad,eco_repair,$(FLOW_DIR)/trk_top/eco_count_repair.tcl)
+	cat $(TOP_COUNT)/reports/eco_repaired_estimate_timing.txt
 
 $(TOP_COUNT)/6_final.odb: $(TOP_COUNT)/6_2_route.odb $(STAMPS)/top_final.sum
 	$(TOP_COUNT_ENV) $(call run_count_openroad,6_final,$(FLOW_DIR)/common/final.tcl)

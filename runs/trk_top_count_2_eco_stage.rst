@@ -1,11 +1,14 @@
 Blanked counts at the register port: the top's ECO stage
 ========================================================
 
-The top's functional ECO (flow/trk_top/eco_count.tcl, ``make eco-count``)
-edits the routed top that carries the partition's ECO views
-(build/trk_top_eco/6_final.odb) to the synthesis of the RTL with both
-patches. No run of it has reached a routed database yet, so the top after
-both ECOs is not signed off. This record keeps what the runs showed.
+The top's functional ECO edits the routed top that carries the partition's
+ECO views (build/trk_top_eco/6_final.odb) to the synthesis of the RTL with
+both patches. It runs in two stages, as the frozen top's route and route
+repair do: flow/trk_top/eco_count.tcl edits, places, routes the whole top
+and writes build/trk_top_count/6_2_detail.odb, and
+flow/trk_top/eco_count_repair.tcl repairs timing on the extracted wires and
+writes 6_2_route.odb. ``make eco-count`` runs both, the final stage and the
+views. This record keeps what the runs showed.
 
 The edits
 ---------
@@ -13,36 +16,41 @@ The edits
 flow/trk_band/eco_edits.py, extended for the top, takes new registers by
 name and copies the input cone of every frozen register, SRAM pin or port
 whose cone holds a new register, back to frozen registers and to frozen nets
-of the same function (proved by SAT). On the real patch:
+of the same function (proved by SAT). With the counts in a store of
+registers (doc/plan.rst, section Blanked counts):
 
 .. code-block:: text
 
-   renamed registers 1        (u_handover.word_sample[8], found by its output net)
-   new registers 156
-   changed registers 49
-   changed macro and gate pins 8
-   copied cells 1382
-   new nets 1581
+   proof 1: 2130 of 2134 claims proved
+   new registers 842
+   changed registers 32       (the register file's read data)
+   changed macro and gate pins 0
+   copied cells 4438
+   new nets 5315
 
-The stage then reported, at 12 threads in the working build:
+The stage reports:
 
 .. code-block:: text
 
-   [INFO FLW-0139] ECO: 1732 cells added
-   [INFO FLW-0140] ECO: 938 frozen cells removed as dead logic
-   [INFO FLW-0141] ECO cone of g_dump[0].u_dump_rx.record_valid$_DFFE_PN0P_: 2512 cells, 467 new, 118 new loads on frozen nets
-   [INFO FLW-0144] ECO: 22 clock buffers added, new flops on clock leaves up to 93 um from the leaf driver
-   [INFO FLW-0147] ECO: 156 new flops go into the scan chains in 94 segments
-   [INFO FLW-0148] ECO: wires of 2390 nets taken out
-   timing eco_place slow: setup_wns -5.548 setup_tns -547.390 hold_wns -1.874 hold_tns -13.283
+   [INFO FLW-0155] ECO: 1067 buffers between new nets taken out
+   [INFO FLW-0139] ECO: 4972 cells added
+   [INFO FLW-0140] ECO: 291 frozen cells removed as dead logic
+   [INFO FLW-0141] ECO cone of g_dump[0].u_dump_rx.record_valid$_DFFE_PN0P_: 2430 cells, 0 new, 0 new loads on frozen nets
 
-The sweep takes only cells whose loads the edits removed, and none of the 938
-is a clock-tree cell. The 938 are the old port select of the satellite-state
-memory and its address, data and mask multiplexers, which the 1,382 copied
-cells replace.
+Nothing new enters the cone of the top's worst paths, from the dump
+receivers' ``record_valid``. The 291 removed cells are the register file's
+old read multiplexer, which the copies replace; none is a clock-tree cell.
 
-Runs
-----
+First version: counts in satellite-state word 6
+-----------------------------------------------
+
+The first patch kept the counts in word 6, written in an extra cycle of the
+write-back and read through the host's port slot. Its registers
+``count_write`` and ``count_read`` entered the memory port's request and
+grant logic, so the edits copied the whole port select (156 new registers,
+49 changed, 8 macro pins, 1,382 copied cells, 938 frozen cells removed).
+That logic lies on the top's worst paths, and after repair the estimate was
+setup -2.061 ns.
 
 .. list-table::
    :header-rows: 1
@@ -52,53 +60,157 @@ Runs
      - Reached
      - Figures
    * - trial, a register-file change of 48 registers only
-     - first version, 8 threads
+     - incremental global routes, 8 threads
      - detailed route, stopped after 6 rounds
-     - repair estimate setup -1.229 ns, fast hold -0.109 ns; 1,015 nets
-       re-wired; 13,228, 7,079, 6,843, 4,772, 3,801 and 3,268 markers,
-       8 to 15 minutes a round
-   * - A, real patch
-     - first version with the handle order fixed, 12 threads
+     - 13,228 to 3,268 markers
+   * - A
+     - as the trial, 12 threads
      - repair, stopped
-     - placement estimate above; ``repair_timing`` stopped with
-       ``ODB-0373 Attempt to connect iterm to dont_touch net``, a net that the
-       stage holds fixed
-   * - B, real patch
-     - repair without buffer removal, pin swaps and cloning, new quadratic
-       placement, 12 threads
+     - ``ODB-0373 Attempt to connect iterm to dont_touch net``
+   * - B
+     - repair sizes and buffers only
      - incremental global route, stopped
      - ``GRT-0232 Routing congestion too high`` after 55 minutes
-   * - C, real patch
-     - as B with more tap buffers on frozen nets and bounded congestion
-       rounds in the incremental global routes, 8 threads
-     - detailed route, still running when this was written
-     - repair estimate setup -2.061 ns (TNS -133 ns), fast hold -0.100 ns;
-       23,684, 6,118, 5,797, 1,811, 1,380, 1,255, 1,163, 1,161, 1,150 and
-       1,150 markers in rounds 0 to 9
+   * - C
+     - bounded congestion rounds, tap buffers, 8 threads
+     - detailed route, stopped
+     - 23,684 markers in round 0, 1,150 after round 9
 
-Cause
------
+Second version: the count store
+-------------------------------
 
-The new registers ``count_write`` and ``count_read`` enter the request and
-grant logic of the satellite-state memory, so the cone of every SRAM pin
-holds a new register and the whole port select is copied. That logic lies on
-the top's worst paths, from the dump receivers' ``record_valid`` through the
-round's opening to the memory's address (+0.030 ns frozen), and the copy is
-placed by the stage's own placer among routed rows, not by synthesis and a
-full placement. The stage therefore rebuilds the top's most critical logic,
-2 ns short after repair, and re-wires 2,390 nets in the most crowded part of
-the die, which is why global routing overflows and detailed routing stalls at
-about 1,150 markers.
+.. list-table::
+   :header-rows: 1
 
-Next attempt
-------------
+   * - Run
+     - Change
+     - Reached
+     - Figures
+   * - D
+     - store placed by the cells' mean places in the free rows right of
+       the estimator, spread by bisection; incremental global routes
+     - detailed route, stopped
+     - repair estimate -1.470 ns; 93,633 markers in round 0
+   * - E
+     - whole top routed again (global and detailed)
+     - global route, stopped
+     - overflow 43,346, all of it at x above 2,500 um
+   * - F
+     - store laid out in bit columns
+     - detailed route and antenna rounds, 0 markers
+     - overflow 0; repair estimate -2.982 ns; routed -3.984 ns, fast hold
+       -0.013 ns
+   * - G
+     - count registers out of the store, clock leaves by unit and depth,
+       tap buffers for far loads
+     - repair, stopped
+     - overflow 1; repair estimate -2.106 ns
+   * - H to K
+     - the store's logic chosen by its cone instead of by place
+     - global route, stopped
+     - overflow 7,732 and 8,055; K, the place rule back, repeats G and
+       stopped in its antenna round with ``DRT-0352 Input route guides are
+       congested``
+   * - L
+     - synthesis buffer trees of more than 16 loads kept
+     - repair, stopped
+     - repair estimate -2.171 ns
+   * - N
+     - slew in the strip held to 1.0 ns in the stage's repair, as at the
+       frozen top's global route; ``-allow_congestion`` on antenna repair;
+       repair on the extracted wires as a second stage
+     - routed, 0 markers, both stages
+     - overflow 0 and 1; repair estimate -0.139 ns, fast hold -0.203 ns;
+       routed -0.639 ns (TNS -36.6 ns), hold -0.055 / -0.089 ns; after the
+       second stage's repair +0.100 ns setup and +0.050 ns hold estimated,
+       detailed route 0 markers
+   * - N, signed off as far as it went
+     - (as above)
+     - ``signoff run`` on N's final stage
+     - everything passes but electrical, slack and clocks: the store's
+       clock leaves drive 11 registers (limit 8 fanout), three SRAM outputs
+       of the satellite-state memory drive 71 to 77 fF (limit 64 fF), setup
+       -0.009 ns on the frozen path from ``record_valid`` to the multiplier
+       (+0.030 ns frozen), and the port registers' clock skew is 0.548 ns
+       (limit 0.5 ns, 0.470 ns frozen)
+   * - O
+     - store leaves of at most 8 registers; the second stage's repair keeps
+       30% of the load limit in hand
+     - routed, both stages
+     - first stage routed -0.460 ns, hold -0.123 / -0.075 ns
+   * - O, signed off as far as it went
+     - (as above)
+     - ``signoff run`` on O's final stage, stopped in DRC
+     - every other check passes, electrical and clock skew among them, but
+       setup -0.012 ns on one frozen counter path (``u_meas_queue.drops``),
+       which the second stage's estimate had put above +0.1 ns
+   * - Q, the record run
+     - as O, with the second stage's setup margin at 0.2 ns
+     - routed, final stage, views and sign-off
+     - second stage estimate +0.165 ns setup, +0.076 / +0.050 ns hold,
+       94 frozen cells resized, detailed route 0 markers; the final stage's
+       own report gives +0.13 ns on the worst path that sign-off times (the
+       scan_en paths, which sign-off holds constant, aside); sign-off in
+       runs/trk_top_count_3_signoff.rst
+   * - P
+     - as O, but the frozen nets that the edits leave alone keep their
+       wires, with the whole top routed globally
+     - detailed route, stopped
+     - overflow 6; 15,272, 3,957 and 3,913 markers in rounds 0 to 2, the
+       same slow convergence as the incremental runs
 
-Keep the port select frozen. The estimator can carry the counts in a write
-it already makes: word 1 is written every round with only its low 32 bits
-(``F``), so the counts can fill its high 32 bits in the same cycle, with the
-block number and valid bits in a word whose data cone alone changes. Then
-only data and mask pins of the memory take new logic, no grant changes, and
-the round keeps its length. The host's count load still needs the host
-slot; its grant is the lowest priority and its address is the last
-multiplexer input, so that copy is small. The specification's word 6 and the
-plan's port occupancy change with it.
+Causes and fixes
+----------------
+
+- The routed database keeps no global routes. The incremental router laid
+  the new nets as if the frozen wires were not there, and the detailed router
+  then spent its rounds on shorts against them (run D, and the first
+  version's runs). The stage now keeps the placement and routes the whole top
+  again, with the route stages' settings. That takes 2 minutes of global and
+  about 10 minutes of detailed routing.
+- The store's multiplexers read across the whole area when its registers
+  were spread by bisection of their mean places (run E, overflow 43,346).
+  Bit b of the 16 entries now forms a column of its own, and the logic
+  between goes to the mean of its neighbours.
+- Three causes of the repair estimate in run F: new flops on clock leaves
+  with up to 1.8 ns less insertion delay than their unit's registers, a
+  frozen inverter driving a new gate far away, and the register file's
+  copied read multiplexer drawn towards the store by the count registers. A
+  new flop now takes a leaf of its own unit at the median depth, a frozen
+  net with a load farther than 100 um gets a tap buffer, and the count
+  registers stay out of the store.
+- Choosing the store's logic by its cone (runs H to K) went through shared
+  address decoders into the register file's read multiplexer and moved it
+  2 mm away from the registers that feed it. The store's logic is again the
+  new cells that the placement leaves near the area.
+- The copied read multiplexer is synthesis' unsized gates on 300 um wires
+  (``a221oi_1`` 1.5 ns, ``nand4_1`` 1.9 ns, run L). The stage's repair now
+  holds the strip's slew to 1.0 ns, as the frozen top's global route stage
+  does, which took the estimate from -2.171 to -0.139 ns.
+- Routing the whole top again moved frozen paths too: after the first
+  stage, a frozen path from the handover unit to a far partition's aid link
+  was at -0.62 ns and hold was -0.089 ns at the fast corner. The second
+  stage repairs on the extracted wires, as the frozen top's route repair
+  does: it may size any cell (79 frozen cells were resized) and buffer any
+  net, removes no frozen cell, and legalization moves only new and resized
+  cells.
+- Antenna repair after detailed routing marked its guides congested and the
+  detailed router stopped (run K); it now runs with ``-allow_congestion``.
+- Routing the whole top again also re-lays the clock nets, and run N's port
+  registers came out at 0.548 ns of skew against 0.470 ns frozen. Keeping
+  the untouched frozen wires (run P) would hold them, but the detailed
+  router then converges as slowly as in the incremental runs, so the stage
+  keeps routing everything.
+
+- Runs F and Q ended with status 1 after their last save. The stage script
+  had been edited while OpenROAD was still reading it, and OpenROAD reads a
+  script command by command, so it read a shifted tail. The saved databases
+  were complete; the flow's scripts are not edited under a run any more.
+
+The Makefile runs the two stages as ``make eco-count``. The record run's
+databases were made by the same commands, the first stage with an experiment
+switch for run P that was off and has since been taken out, and the second
+stage with the comment of its margin reworded. No clean rebuild of the stage
+was made in this session, so its repeatability at 12 threads rests on the
+partition ECO's rebuilds (runs/eco_threads.rst), not on a rebuild of this
+stage.

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/init.tcl
 source $::env(FLOW_DIR)/trk_top/legalize.tcl
+source $::env(FLOW_DIR)/trk_top/repair.tcl
 set ::flow_sdc 1
 set ::clock_tree_built 1
 read_libraries {slow fast}
@@ -32,6 +33,11 @@ foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] [$inst getPlacementStatus]
   dict set frozen_master [$inst getName] [[$inst getMaster] getName]
 }
+set handle [open $build/eco_frozen_cells.txt w]
+dict for {name status} $frozen_status {
+  puts $handle [list $name $status [dict get $frozen_master $name]]
+}
+close $handle
 
 # Frozen cells are locked while new and resized cells are legalized, then get their status back.
 proc lock_frozen {} {
@@ -70,7 +76,6 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
 utl::info FLW 154 "ECO: [dict size $critical_nets] frozen nets under $critical_slack ns of setup slack"
 
 remove_fillers
-global_route -start_incremental
 
 # netlist edits
 set new_insts {}
@@ -141,6 +146,7 @@ proc find_iterm {inst_name pin} {
   return $iterm
 }
 
+set edit_nets [dict create]
 set handle [open $::env(ECO_EDITS)]
 foreach line [split [read $handle] "\n"] {
   if {[string trim $line] eq ""} {
@@ -161,6 +167,7 @@ foreach line [split [read $handle] "\n"] {
         utl::error FLW 135 "ECO: net $name exists already"
       }
       odb::dbNet_create $block $name
+      dict set edit_nets $name 1
     }
     conn - reconnect {
       set iterm [find_iterm [lindex $line 1] [lindex $line 2]]
@@ -218,6 +225,42 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
+
+# Synthesis buffered the new logic's fanout for its own placement. A buffer between two new nets
+# goes where the merged net keeps 16 loads at most, and repair buffers it for the places the new
+# logic gets here. Larger trees stay: repair rebuilt one decoder's 25 loads behind a chain of 25
+# buffers.
+set collapsed 0
+set kept_insts {}
+foreach inst $new_insts {
+  set input [$inst findITerm A]
+  set output [$inst findITerm X]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $input eq "NULL" || $output eq "NULL"} {
+    lappend kept_insts $inst
+    continue
+  }
+  set source [$input getNet]
+  set target [$output getNet]
+  if {$source eq "NULL" || $target eq "NULL" || ![dict exists $edit_nets [$source getName]]
+      || ![dict exists $edit_nets [$target getName]] || [llength [$target getBTerms]]} {
+    lappend kept_insts $inst
+    continue
+  }
+  set loads [lmap iterm [$target getITerms] {expr {$iterm eq $output ? [continue] : $iterm}}]
+  if {[llength $loads] + [llength [$source getITerms]] > 17} {
+    lappend kept_insts $inst
+    continue
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  odb::dbNet_destroy $target
+  incr collapsed
+}
+set new_insts $kept_insts
+utl::info FLW 155 "ECO: $collapsed buffers between new nets taken out"
 set new_names [dict create]
 foreach inst $new_insts {
   dict set new_names [$inst getName] 1
@@ -481,6 +524,28 @@ if {[llength $unplaced]} {
   utl::error FLW 142 "ECO: [llength $unplaced] new cells have no placed neighbour"
 }
 
+# count store
+# The store's 700 registers and their multiplexers would fill the rows around the estimator and the
+# register file, where the top's worst paths and densest routing are. They go into the free rows
+# right of the estimator, below the measurement queue's SRAM, instead: each register is pulled there
+# in the placement below, and the new cells that land in the area are then laid out in columns.
+set store_patterns {u_blank_store.*}
+
+proc in_store {inst} {
+  foreach pattern $::store_patterns {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set store_area [lmap value {2760 15 3990 235} {expr {round($value * $dbu)}}]
+lassign $store_area store_left store_bottom store_right store_top
+set store_center_x [expr {($store_left + $store_right) / 2.0}]
+set store_center_y [expr {($store_bottom + $store_top) / 2.0}]
+set store_pull 4.0
+
 # The first places follow whichever neighbour was placed first, which scatters a deep cone. Each new
 # cell then moves to the weighted mean of all its neighbours, new ones included, until the places
 # settle, as in a quadratic placement between the frozen cells.
@@ -517,6 +582,11 @@ foreach inst $free {
       }
     }
   }
+  if {[in_store $inst]} {
+    set fixed_weight [expr {$fixed_weight + $store_pull}]
+    set fixed_x [expr {$fixed_x + $store_pull * $store_center_x}]
+    set fixed_y [expr {$fixed_y + $store_pull * $store_center_y}]
+  }
   dict set neighbours $inst [list $fixed_weight $fixed_x $fixed_y $others]
 }
 set place [dict create]
@@ -542,15 +612,86 @@ foreach inst $free {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
 }
 
+# The store is laid out bit by bit: bit b of the 16 entries forms a column, entry e at row slot e.
+# Each bit's read and write multiplexers then stay in their column, and only the enables, the select
+# and the entry's data cross it. Spread any other way, every column's multiplexer reaches across the
+# whole area, and the global route overflowed by 43,346 there.
+proc store_slot {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_blank_store\.data\[(\d+)\]} $name match index]} {
+    return [list [expr {$index % 40}] [expr {$index / 40}]]
+  }
+  if {[regexp {^u_blank_store\.valid\[(\d+)\]} $name match index]} {
+    return [list [expr {40 + $index % 4}] [expr {$index / 4}]]
+  }
+  return ""
+}
+
+# New cells that the placement above left within 150 um of the area are the store's logic.
+set store_margin [expr {round(150 * $dbu)}]
+set store_cells {}
+set slotted [dict create]
+set column_width [expr {($store_right - $store_left) / 44.0}]
+set slot_height [expr {($store_top - $store_bottom) / 16.0}]
+foreach inst $free {
+  set slot [store_slot $inst]
+  if {$slot ne ""} {
+    lassign $slot bit row
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round($store_left + ($bit + 0.5) * $column_width - $width / 2.0)}] \
+      [expr {round($store_bottom + ($row + 0.5) * $slot_height)}]
+    dict set slotted $inst 1
+    continue
+  }
+  lassign [inst_center $inst] x y
+  if {$x > $store_left - $store_margin && $x < $store_right + $store_margin
+      && $y > $store_bottom - $store_margin && $y < $store_top + $store_margin} {
+    lappend store_cells $inst
+  }
+}
+
+# The logic between the registers goes to the mean of its neighbours, with the registers held.
+for {set iteration 0} {$iteration < 60} {incr iteration} {
+  foreach inst $store_cells {
+    set total 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![small_signal_net $net] || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set weight [expr {1.0 / ([llength [$net getITerms]] - 1)}]
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        lassign [pin_place $other] x y
+        set total [expr {$total + $weight}]
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+      }
+    }
+    if {$total > 0} {
+      set x [expr {min(max($sum_x / $total, $store_left), $store_right)}]
+      set y [expr {min(max($sum_y / $total, $store_bottom), $store_top)}]
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    }
+  }
+}
+utl::info FLW 156 "ECO: [dict size $slotted] registers in the count store's columns, [llength $store_cells] cells between them"
+
 # clock pins
 # A new flop joins the nearest leaf of its clock's tree that has fewer than eight sinks.
+# Each leaf's depth, the buffers and inverters between it and the root, goes into leaf_depth.
+set leaf_depth [dict create]
 proc tree_leaves {root} {
-  set queue [list $root]
+  set queue [list $root 0]
   set leaves {}
   set seen [dict create]
   while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
+    lassign $queue net depth
+    set queue [lrange $queue 2 end]
     if {[dict exists $seen $net]} {
       continue
     }
@@ -564,7 +705,7 @@ proc tree_leaves {root} {
       if {[string match sg13g2_buf* $name] || [string match sg13g2_inv* $name]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
+            lappend queue [$output getNet] [expr {$depth + 1}]
           }
         }
       } elseif {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK"} {
@@ -573,6 +714,7 @@ proc tree_leaves {root} {
     }
     if {$sinks && [$net getFirstOutput] ne "NULL"} {
       lappend leaves $net
+      dict set ::leaf_depth $net $depth
     }
   }
   return $leaves
@@ -607,7 +749,37 @@ set clock_reach [expr {100 * $dbu}]
 set worst_clock_reach 0
 set clock_buffers 0
 set leaf_cache [dict create]
+set store_clock_pins {}
+set other_clock_pins {}
 foreach entry $clock_pins {
+  if {[in_store [lindex $entry 0]]} {
+    lappend store_clock_pins $entry
+  } else {
+    lappend other_clock_pins $entry
+  }
+}
+# The top's clock has branches of very different insertion delay, up to 1.8 ns apart, and a unit's
+# registers sit on some of them only. A new flop therefore takes a leaf that already clocks registers
+# of its own unit, at the median depth of those leaves, give or take one buffer.
+proc unit_of {inst} {
+  return [lindex [split [string map {\\ ""} [$inst getName]] .] 0]
+}
+
+proc leaf_units {leaf} {
+  if {![dict exists $::leaf_unit_cache $leaf]} {
+    set units {}
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend units [unit_of [$iterm getInst]]
+      }
+    }
+    dict set ::leaf_unit_cache $leaf [lsort -unique $units]
+  }
+  return [dict get $::leaf_unit_cache $leaf]
+}
+
+set leaf_unit_cache [dict create]
+foreach entry $other_clock_pins {
   lassign $entry inst root
   if {![dict exists $leaf_cache $root]} {
     dict set leaf_cache $root [tree_leaves $root]
@@ -617,7 +789,17 @@ foreach entry $clock_pins {
   set best_distance 0
   set nearest ""
   set nearest_distance 0
-  foreach leaf [dict get $leaf_cache $root] {
+  set unit [unit_of $inst]
+  set candidates [lmap leaf [dict get $leaf_cache $root] {
+    expr {$unit in [leaf_units $leaf] ? $leaf : [continue]}}]
+  if {![llength $candidates]} {
+    set candidates [dict get $leaf_cache $root]
+  }
+  set depths [lsort -integer [lmap leaf $candidates {dict get $leaf_depth $leaf}]]
+  set depth [lindex $depths [expr {[llength $depths] / 2}]]
+  set candidates [lmap leaf $candidates {
+    expr {abs([dict get $leaf_depth $leaf] - $depth) <= 1 ? $leaf : [continue]}}]
+  foreach leaf $candidates {
     lassign [inst_center [leaf_driver $leaf]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     set parent [leaf_parent $leaf]
@@ -651,6 +833,8 @@ foreach entry $clock_pins {
     lappend new_insts $buffer
     dict set new_names [$buffer getName] 1
     dict lappend leaf_cache $root $best
+    dict set leaf_unit_cache $best [list $unit]
+    dict set leaf_depth $best [dict get $leaf_depth $nearest]
     set best_distance 0
   }
   if {$best eq ""} {
@@ -662,6 +846,109 @@ foreach entry $clock_pins {
 }
 utl::info FLW 144 [format "ECO: %d clock buffers added, new flops on clock leaves up to %.0f um from the leaf driver" \
   $clock_buffers [expr {$worst_clock_reach / double($dbu)}]]
+
+# The store's registers get a tree of their own: a leaf buffer for each group of 4 to 8
+# registers, formed by bisection of their places, and above them buffers of at most eight loads each
+# up to one root. The root taps the frozen tree as many levels above its nearest leaf as the new tree
+# has, so that the registers see about the insertion delay of the frozen ones around them.
+proc group_places {insts size} {
+  if {[llength $insts] <= $size} {
+    return [list $insts]
+  }
+  set xs [lmap inst $insts {lindex [inst_center $inst] 0}]
+  set ys [lmap inst $insts {lindex [inst_center $inst] 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide ? 0 : 1}]
+  set keyed [lmap inst $insts {list [lindex [inst_center $inst] $axis] [$inst getName] $inst}]
+  set sorted [lmap entry [lsort -real -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [group_places [lrange $sorted 0 [expr {$half - 1}]] $size] \
+            [group_places [lrange $sorted $half end] $size]]
+}
+
+proc mean_place {insts} {
+  set xs [lmap inst $insts {lindex [inst_center $inst] 0}]
+  set ys [lmap inst $insts {lindex [inst_center $inst] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set store_tree_buffers 0
+if {[llength $store_clock_pins]} {
+  set roots [lsort -unique [lmap entry $store_clock_pins {[lindex $entry 1] getName}]]
+  if {[llength $roots] != 1} {
+    utl::error FLW 157 "ECO: the store's registers come from [llength $roots] clock roots"
+  }
+  set root [lindex [lindex $store_clock_pins 0] 1]
+  if {![dict exists $leaf_cache $root]} {
+    dict set leaf_cache $root [tree_leaves $root]
+  }
+  set store_flops [lmap entry $store_clock_pins {lindex $entry 0}]
+  lassign [mean_place $store_flops] center_x center_y
+  set nearest ""
+  foreach leaf [dict get $leaf_cache $root] {
+    if {[string match eco_* [$leaf getName]]} {
+      continue
+    }
+    lassign [inst_center [leaf_driver $leaf]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $center_x) + abs($leaf_y - $center_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set buffer_master [[leaf_driver $nearest] getMaster]
+  if {![string match sg13g2_buf_* [$buffer_master getName]]} {
+    set buffer_master [$db findMaster sg13g2_buf_16]
+  }
+
+  # levels from the leaves up
+  set loads $store_flops
+  set pins CLK
+  set levels 0
+  while {1} {
+    set groups [group_places $loads 8]
+    set drivers {}
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block $buffer_master eco_store_clock_buffer_[incr store_tree_buffers]]
+      set net [odb::dbNet_create $block eco_store_clock_net_$store_tree_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      foreach load $group {
+        set iterm [$load findITerm [expr {$levels == 0 ? "CLK" : "A"}]]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [mean_place $group] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend new_insts $buffer
+      dict set new_names [$buffer getName] 1
+      lappend touched_nets $net
+      lappend drivers $buffer
+    }
+    incr levels
+    set loads $drivers
+    if {[llength $loads] == 1} {
+      break
+    }
+  }
+
+  # tap on the frozen tree
+  set tap $nearest
+  for {set level 0} {$level < $levels} {incr level} {
+    set parent [leaf_parent $tap]
+    if {$parent eq "NULL" || [llength [$parent getBTerms]]} {
+      break
+    }
+    set tap $parent
+  }
+  [[lindex $loads 0] findITerm A] connect $tap
+  lappend touched_nets $tap
+  utl::info FLW 158 [format "ECO: the store's %d registers take a tree of %d buffers in %d levels from %s" \
+    [llength $store_flops] $store_tree_buffers $levels [$tap getName]]
+}
 
 # scan
 # The top's chains run from the partitions' scan outputs through the top's flops of one clock. The
@@ -762,9 +1049,10 @@ utl::info FLW 147 "ECO: [llength $scan_insts] new flops go into the scan chains 
 # flop keeps one new load only: a buffer beside its driver, which drives the new cells. The worst
 # paths then carry what they were timed with plus one small input near the driver, and the new logic
 # is repaired on nets of its own, hold buffers for the new flops among it. A frozen net with one or
-# two new gate loads and room in its slack keeps them, since a buffer for each of the thousand or so
-# would crowd the routed rows. Scan enables are left alone, since scan_en is held in both sign-off
-# modes.
+# two new gate loads within 100 um and room in its slack keeps them, since a buffer for each of the
+# thousand or so would crowd the routed rows. A held frozen cell could not drive a farther one. Scan
+# enables are left alone, since scan_en is held in both sign-off modes, unless a long segment of new
+# flops hangs on one, as the store's do.
 proc is_new {inst} {
   return [dict exists $::new_names [$inst getName]]
 }
@@ -785,6 +1073,7 @@ proc driver_place {net} {
 
 set tap_buffers 0
 set critical_taps 0
+set tap_reach [expr {100 * $dbu}]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -808,8 +1097,18 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {![llength $loads] || $enables
-      || ([llength $loads] < 3 && !$flops && ![dict exists $critical_nets [$net getName]])} {
+  if {![llength $loads] || ($enables && [llength $loads] < 8)} {
+    continue
+  }
+  set far 0
+  lassign [driver_place $net] driver_x driver_y
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_reach} {
+      set far 1
+    }
+  }
+  if {[llength $loads] < 3 && !$flops && !$far && ![dict exists $critical_nets [$net getName]]} {
     continue
   }
   if {[dict exists $critical_nets [$net getName]]} {
@@ -838,35 +1137,40 @@ legalize_top
 unlock_frozen
 global_connect
 
-# Wires of every net whose pins changed are taken out, so that the router lays them anew.
-proc renew_wires {insts} {
-  set destroyed 0
-  foreach net [unique_handles $::touched_nets] {
-    if {![catch {$net getName}] && [$net getWire] ne "NULL"} {
+# routing
+# The routed database keeps no global routes, so an incremental route lays the new nets as if the
+# frozen wires were not there, and the detailed router then spends its rounds on shorts against them
+# (93,633 markers in the first round of one run). The placement stays and the whole top is routed
+# again with the route stages' settings, as on the frozen placement.
+proc strip_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
+      incr count
     }
   }
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-  }
-  set ::touched_nets {}
-  return $destroyed
+  return $count
 }
-utl::info FLW 148 "ECO: wires of [renew_wires $new_insts] nets taken out"
-# The top's global route leaves overflow to the detailed router after five rip-up rounds, and so do
-# the incremental routes here: without the bound, the first one was still ripping up after 45 minutes.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $build/reports/eco_congestion.rpt
 
-# Placement estimates, since the frozen nets come without global routes.
-estimate_parasitics -placement
+proc route_overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set overflow 0
+  set handle [open $report]
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $count
+  }
+  close $handle
+  return $overflow
+}
+
+utl::info FLW 148 "ECO: wires of [strip_signal_wires] nets taken out"
+file delete -force $build/reports/eco_congestion.rpt
+global_route -congestion_report_file $build/reports/eco_congestion.rpt -congestion_iterations 5 -allow_congestion
+utl::info FLW 159 "ECO: global route overflow [route_overflow $build/reports/eco_congestion.rpt]"
+estimate_parasitics -global_routing
 report_stage_timing eco_place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_place_electrical.txt
 
@@ -903,8 +1207,7 @@ foreach inst [$block getInsts] {
 
 # Removing a buffer, swapping pins or cloning a gate would reconnect a held net, which the database
 # refuses (ODB-0373), so repair sizes and buffers only.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 40
+repair_strip $repair_slew $repair_load -max_wire_length 2000 -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 20 -skip_buffer_removal -skip_pin_swap \
   -skip_gate_cloning
 repair_timing -hold -hold_margin 0.1
@@ -923,11 +1226,13 @@ foreach inst [$block getInsts] {
     lappend repaired $inst
   }
 }
-utl::info FLW 149 "ECO: repair added [llength $repaired] cells, wires of [renew_wires $repaired] nets taken out"
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $build/reports/eco_congestion_repair.rpt
+utl::info FLW 149 "ECO: repair added [llength $repaired] cells"
+file delete -force $build/reports/eco_congestion_repair.rpt
+global_route -congestion_report_file $build/reports/eco_congestion_repair.rpt -congestion_iterations 5 \
+  -allow_congestion
+utl::info FLW 160 "ECO: global route overflow [route_overflow $build/reports/eco_congestion_repair.rpt] after repair"
 global_connect
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_stage_timing eco_repair
 save_stage eco_grt
 
@@ -940,7 +1245,7 @@ set round 0
 set violations [check_antennas]
 while {$violations > 0 && $round < 2} {
   incr round
-  repair_antennas $diode_cell -iterations 1 -ratio_margin [expr {10 + 10 * $round}]
+  repair_antennas $diode_cell -iterations 1 -ratio_margin [expr {10 + 10 * $round}] -allow_congestion
   detailed_route {*}$route_options
   set violations [check_antennas]
   utl::info FLW 150 "ECO: antenna round $round leaves $violations nets"
@@ -981,7 +1286,7 @@ if {$violations > 0} {
   set violations [check_antennas]
   utl::info FLW 151 "ECO: $buffers buffers at SRAM inputs leave $violations antenna nets"
   if {$violations > 0} {
-    repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 30 -allow_congestion
     detailed_route {*}$route_options
     set violations [check_antennas]
   }
@@ -991,21 +1296,22 @@ global_connect
 check_antennas -report_file $build/reports/eco_antennas.txt
 check_placement -verbose
 
-report_stage_area 6_2_route
-save_stage 6_2_route
+report_stage_area 6_2_detail
+save_stage 6_2_detail
 
-# Extraction drops the router's patches, so it follows the save. The routed timing is read here, with
-# the slow and fast corners at 12% more and less capacitance, as in the final stage.
+# Extraction drops the router's patches, so it follows the save. The repair stage reads the
+# routed timing with the slow and fast corners at 12% more and less capacitance, as in the final
+# stage, and the *DATE line is fixed.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco_routed_typ.spef
+write_spef $build/6_2_detail_typ.spef
+set source [open $build/6_2_detail_typ.spef]
+set text [regsub -line {^\*DATE .*$} [read $source] {*DATE "not recorded"}]
+close $source
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  set source [open $build/eco_routed_typ.spef]
-  set text [read $source]
-  close $source
-  set target [open $build/eco_routed_$corner.spef w]
+  set target [open $build/6_2_detail_$corner.spef w]
   puts -nonewline $target [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
   close $target
-  read_spef -corner $corner $build/eco_routed_$corner.spef
+  read_spef -corner $corner $build/6_2_detail_$corner.spef
 }
 report_stage_timing eco_routed

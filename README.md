@@ -69,14 +69,16 @@ which make applies to a copy, and rtl/ stays as it is.
 
 Release 1.1 makes the partitions' blanked-lane count readable by software.
 Each satellite's counts of its latest closed round, with that block's number
-and a valid bit per band, are kept in satellite-state word 6 and read through
-the new registers `BLANK_SAT`, `BLANK_COUNTS` and `BLANK_BLOCK`, which touch
-no satellite-state access register (doc/interface.rst, section Blanked
-counts; doc/plan.rst for where the counts are held). The change is
-eco/blank_count.patch, applied after the pulse-blanking patch to a copy of
-the frozen sources, and it is to land as a functional ECO of the routed top
-(flow/trk_top/eco_count.tcl, `make eco-count`), checked by its own sign-off
-configuration signoff/trk_top_count.toml.
+and a valid bit per band, are kept in a store of registers beside the
+satellite-state memory (`trk_blank_store`, 16 entries of 44 bits) and read
+through the new registers `BLANK_SAT`, `BLANK_COUNTS` and `BLANK_BLOCK`,
+which touch no satellite-state access register (doc/interface.rst, section
+Blanked counts; doc/plan.rst for why the counts stay out of the memory).
+The change is eco/blank_count.patch, applied after the pulse-blanking patch
+to a copy of the frozen sources, and it lands as a functional ECO of the
+routed top in two scripted stages (flow/trk_top/eco_count.tcl and
+flow/trk_top/eco_count_repair.tcl, `make eco-count`), checked by its own
+sign-off configuration signoff/trk_top_count.toml.
 
 What stands:
 
@@ -87,8 +89,9 @@ What stands:
 | Partition ECO repeats | the stage no longer orders by object handle; two rebuilds at `NUM_THREADS` 4 and 8 gave identical hand-off sets; netlist, LEF and SDC equal 1.0's, placement, routing and Liberty do not; SIGNOFF PASS again on trk_band_eco (+0.367 ns, +0.046 ns) and trk_top_eco (+0.030 ns, +0.041 ns) | runs/eco_threads.rst, working build |
 | GDS and SPEF | written without dates, so an identical rebuild gives identical files; the manifest lists any file that still carries one | runs/eco_threads.rst |
 | Top comparison | tests/eco/compare.py reads the top too and its self-test fails on each of nine bad inputs | `make eco-compare-selftest-top` |
-| Top ECO layout | not done: the edits are proved and placed, but no run has reached a routed database. The edits copy the memory's whole port select, which lies on the top's worst paths (2 ns short after repair) and crowds the routing | runs/trk_top_count_2_eco_stage.rst, not signed off |
-| Release 1.1 run | not started; signoff/pending lists the checks of trk_top_count that need the layout | |
+| Top ECO layout | routed: the store (704 registers in bit columns) sits in the free rows right of the estimator, nothing new enters the worst paths' cone, 291 frozen cells removed (the register file's old read multiplexer) and 94 resized; the whole top is routed again with the placement kept, then repaired on the extracted wires | runs/trk_top_count_2_eco_stage.rst, run Q; picture runs/trk_top_count_place.png |
+| Top after both ECOs, sign-off | see the row below once the record run has landed | runs/trk_top_count_3_signoff.rst |
+| Release 1.1 run | not started: a clean-checkout `make release` of all five configurations | |
 
 ## Layout of the repository
 
@@ -132,8 +135,8 @@ clean clone it took 12 minutes at 8 threads.
   (runs/trk_top_10_margin.rst, with what would be tried first).
 - In release 1.0 the blanked-lane count reaches no output of the top,
   because its dump receivers drop the header's spare byte. Release 1.1
-  carries it to the register port in RTL and bench (the top's mutant of it is
-  now caught), but not yet in a routed and signed-off top.
+  carries it to the register port; it is not released until the clean
+  `make release` run of all five configurations has been made.
 - The partition ECO's dead-logic sweep also removed the partition's 98
   clock-tree load cells (`clkload*`), whose outputs are unconnected by design.
   They are 98 of the 162 removed frozen cells; the partition's register clock
