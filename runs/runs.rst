@@ -287,3 +287,13 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - flow/trk_top/eco_count.tcl on the routed top with the partition's ECO views; edits of the patched synthesis
      - not routed: the edits copy the memory's whole port select (1,382 cells, 938 frozen removed), on the top's worst paths; repair estimate -2.061 ns; global route congestion (GRT-0232), or detailed route stalled at 1,150 markers after 10 rounds
      - trk_top_count_2_eco_stage
+   * - trk_top
+     - release 1.1 function, count store
+     - counts in a store of registers beside the satellite-state memory; bench, model and case updated
+     - bench 14 of 14; coverage 98.50% lines, 97.02% branches; mutants 27 of 30 and 17 of 20; aiding loop 39 cycles
+     - trk_top_count_1_function
+   * - trk_top
+     - release 1.1 ECO stage, runs D to Q
+     - store in bit columns right of the estimator, whole top routed again with the placement kept, second stage repairing on the extracted wires
+     - run Q routed with 0 markers; second stage estimate +0.165 ns setup, +0.050 ns hold (fast); 94 frozen cells resized, 291 removed
+     - trk_top_count_2_eco_stage

@@ -1,0 +1,61 @@
+Blanked counts at the register port: sign-off of the top after both ECOs
+======================================================================
+
+The top after the blanked-count ECO (run Q of runs/trk_top_count_2_eco_stage.rst)
+was signed off in the working build with
+``signoff run signoff/trk_top_count.toml -j 12 --record``, after
+``make eco-count handoff-count``. The ECO stages ran at 12 threads. This is
+the record run of the configuration; its figures are in runs/signoff.csv.
+It is not the release run: no clean checkout was built for it.
+
+.. code-block:: text
+
+   SIGNOFF PASS trk_top_count: 31 passed; not applicable: rebuilt, faults, record
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed, 2448 s
+   PASS  lvs          12 of 12 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the pulse-blanking ECO (trk_top_eco)
+     - After both ECOs (trk_top_count)
+   * - Setup slack, slow corner
+     - +0.030 ns
+     - +0.128 ns
+   * - Hold slack
+     - +0.041 ns
+     - +0.048 ns
+   * - Port-register skew, ``clk``, slow corner (limit 0.5 ns)
+     - 0.470 ns
+     - 0.489 ns
+   * - Frozen cells displaced (limit 1,707 of 34,153)
+     - (frozen start)
+     - 345, of which 291 removed
+   * - Cell area
+     - 580,771 um2
+     - 697,662 um2
+   * - Wire length
+     - 2.68 m
+     - 3.65 m
+   * - Power
+     - 148.6 mW
+     - 154.7 mW
+   * - Timed endpoints
+     - 18,995
+     - 22,602
+
+The setup slack is better than the frozen top's because the second stage
+repairs every path on the extracted wires with 0.2 ns in hand, frozen ones
+too, as the frozen top's own route repair did. 94 frozen cells were resized
+for it, which the frozen-cells figure counts as moved. The port registers'
+skew rose by 19 ps, since their clock nets were routed again; it is the
+figure closest to its limit. The worst setup path is no longer the dump
+receivers' ``record_valid`` path (+0.15 ns in the final stage's report).
+
+The project's own checks of this configuration (``make count-checks``) are
+listed in the README's release 1.1 table with their results.
