@@ -297,3 +297,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - store in bit columns right of the estimator, whole top routed again with the placement kept, second stage repairing on the extracted wires
      - run Q routed with 0 markers; second stage estimate +0.165 ns setup, +0.050 ns hold (fast); 94 frozen cells resized, 291 removed
      - trk_top_count_2_eco_stage
+   * - trk_top
+     - release 1.1 sign-off, record run (working build)
+     - ``signoff run signoff/trk_top_count.toml -j 12 --record`` on run Q, then ``make count-checks``
+     - SIGNOFF PASS, 31 checks; setup +0.128 ns, hold +0.048 ns, port skew 0.489 ns, 345 frozen cells displaced, 154.7 mW; every own check passes
+     - trk_top_count_3_signoff

@@ -91,6 +91,7 @@ What stands:
 | Top comparison | tests/eco/compare.py reads the top too and its self-test fails on each of nine bad inputs | `make eco-compare-selftest-top` |
 | Top ECO layout | routed: the store (704 registers in bit columns) sits in the free rows right of the estimator, nothing new enters the worst paths' cone, 291 frozen cells removed (the register file's old read multiplexer) and 94 resized; the whole top is routed again with the placement kept, then repaired on the extracted wires | runs/trk_top_count_2_eco_stage.rst, run Q; picture runs/trk_top_count_place.png |
 | Top after both ECOs, sign-off | SIGNOFF PASS trk_top_count, 31 checks: setup +0.128 ns, hold +0.048 ns, port-register skew 0.489 ns (limit 0.5), 345 frozen cells displaced (limit 1,707; 99.0% of the top's 34,153 keep their place), DRC and LVS clean, 154.7 mW; the views after both ECOs in build/handoff_count/ with their manifest | record run in the working build, runs/trk_top_count_3_signoff.rst and runs/signoff.csv |
+| Own checks after both ECOs | `make count-checks` passes: floorplan, EM, scan shift of all five chains, flat timing (6 sessions), four-state and monitor simulations, and the top comparison (98.99% of the top's cells keep their place) with its self-test | runs/trk_top_count_3_signoff.rst |
 | Release 1.1 run | not started: a clean-checkout `make release` of all five configurations | |
 
 ## Layout of the repository
