@@ -13,15 +13,15 @@ gds = "build/trk_top_count/6_final.gds"
 [frozen]
 start = "build/trk_top_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top is placed in the chip as frozen at release 1.0, whose routing and power meet its pins and outline where they are"
+reason = "the top is placed in the chip as laid out for the repair of its register crossing and handover, and the chip's routing and power meet its pins and outline where they are"
 
-# At least 95% of the frozen top's 34,153 logical cells keep their place. The figure is the top's
+# At least 95% of the frozen top's 34,608 logical cells keep their place. The figure is the top's
 # placed count in build/trk_top_eco/6_final.odb by flow/common/count_cells.py, fill, decap and
 # antenna diodes aside, and the SRAMs and partitions, which are macros, too.
 [[goal]]
 figure = "frozen_cells_displaced"
 value = "cells_moved + cells_removed"
-max = 1707
+max = 1730
 
 # band partition, hardened and placed four times. The top is laid out with the abstract's routing
 # copy, whose Metal5 obstruction the top replaces by obstructions of its own over each placed
