@@ -38,12 +38,14 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-# As in the frozen top's route repair, slew in the strip is held to 1.5 ns. Setup repair keeps a
-# margin of 0.2 ns, since a net that it changes has only the wire load model until the final
-# extraction: with 0.1 ns, one frozen counter path ended 0.012 ns short after it.
+# As in the frozen top's route repair, slew in the strip is held to 1.5 ns. The load stays at the
+# first stage's 250 fF: with the library's limit alone, a frozen hold gate's net from the middle
+# channel down to the strip, routed again, ended at 305 fF against sign-off's 300 fF. Setup repair
+# keeps a margin of 0.2 ns, since a net that it changes has only the wire load model until the
+# final extraction: with 0.1 ns, one frozen counter path ended 0.012 ns short after it.
 remove_fillers
 global_route -start_incremental
-repair_strip 1.5 "" -max_wire_length 2000 -slew_margin 10 -cap_margin 30
+repair_strip 1.5 $repair_load -max_wire_length 2000 -slew_margin 10 -cap_margin 30
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_buffer_removal -skip_pin_swap \
   -skip_gate_cloning
