@@ -439,6 +439,8 @@ inputs_count_synth = $(inputs_top_synth) $(STAMPS)/count_source.sum
 inputs_count_edit = $(call session,top) flow/trk_band/eco_edits.py flow/trk_top/eco_count.tcl flow/trk_top/legalize.tcl
 inputs_count_repair = $(call session,top) flow/trk_top/eco_count_repair.tcl flow/trk_top/legalize.tcl flow/common/floorplan_utils.tcl
 inputs_count_reroute = $(call session,top) flow/trk_top/eco_count_reroute.tcl flow/common/floorplan_utils.tcl
+inputs_count_loads = $(call session,top) flow/trk_top/eco_count_loads.tcl flow/trk_top/eco_count_buffer.tcl \
+  flow/trk_top/legalize.tcl flow/common/floorplan_utils.tcl
 COUNT_RTL = $(call rtl_files_at,$(TOP_COUNT)/trk_top.json)
 .PHONY: count-source synth-top-count eco-count count-checks count-compare count-floorplan count-em count-scan \
         count-flat-timing count-simulation
@@ -485,8 +487,12 @@ $(TOP_COUNT)/6_2_repair.odb: $(TOP_COUNT)/6_2_detail.odb $(STAMPS)/count_repair.
 	$(TOP_COUNT_ENV) $(call run_count_openroad,eco_repair,$(FLOW_DIR)/trk_top/eco_count_repair.tcl)
 	cat $(TOP_COUNT)/reports/eco_repaired_estimate_timing.txt
 
-$(TOP_COUNT)/6_2_route.odb: $(TOP_COUNT)/6_2_repair.odb $(STAMPS)/count_reroute.sum
+$(TOP_COUNT)/6_2_reroute.odb: $(TOP_COUNT)/6_2_repair.odb $(STAMPS)/count_reroute.sum
 	$(TOP_COUNT_ENV) $(call run_count_openroad,eco_reroute,$(FLOW_DIR)/trk_top/eco_count_reroute.tcl)
+
+$(TOP_COUNT)/6_2_route.odb: $(TOP_COUNT)/6_2_reroute.odb $(STAMPS)/count_loads.sum
+	$(TOP_COUNT_ENV) $(call run_count_openroad,eco_loads,$(FLOW_DIR)/trk_top/eco_count_loads.tcl)
+	$(TOP_COUNT_ENV) $(call run_count_openroad,eco_buffer,$(FLOW_DIR)/trk_top/eco_count_buffer.tcl)
 
 $(TOP_COUNT)/6_final.odb: $(TOP_COUNT)/6_2_route.odb $(STAMPS)/top_final.sum
 	$(TOP_COUNT_ENV) $(call run_count_openroad,6_final,$(FLOW_DIR)/common/final.tcl)

@@ -30,65 +30,6 @@ proc supply_shorts {report} {
 set shorts [supply_shorts $build/reports/eco_repair_drc.rpt]
 utl::info FLW 163 "[llength $shorts] signal shorts to a supply after the repair's detailed route"
 if {[llength $shorts]} {
-  # TopMetal1 tracks beside the partitions' straps
-  # The global router counts a track as free unless a strap covers it, but a TopMetal1 wire on the
-  # track next to a 4 um strap edge lies 1.62 um from it, under the layer's 1.64 um spacing. Two
-  # nets given such a gcell column (two tracks, one usable) left the detailed router with jogs across
-  # the strap. Each gcell holding such a track loses one track: the router rounds the capacity down.
-  set layer [[ord::get_db_tech] findLayer TopMetal1]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [[$block findTrackGrid $layer] getGridPatternX 0] offset track_count pitch
-  set half_width [expr {[$layer getWidth] / 2}]
-  set spacing [$layer getSpacing]
-  set strap_regions 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set bbox [$inst getBBox]
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        continue
-      }
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne $layer} {
-            continue
-          }
-          switch [$inst getOrient] {
-            R0 {
-              set left [expr {[$bbox xMin] + [$box xMin]}]
-              set right [expr {[$bbox xMin] + [$box xMax]}]
-            }
-            MY {
-              set left [expr {[$bbox xMax] - [$box xMax]}]
-              set right [expr {[$bbox xMax] - [$box xMin]}]
-            }
-            default {
-              utl::error FLW 165 "[$inst getName]: orientation [$inst getOrient] not handled"
-            }
-          }
-          set bottom [expr {([$bbox yMin] + [$box yMin]) / double($dbu)}]
-          set top [expr {([$bbox yMin] + [$box yMax]) / double($dbu)}]
-          set first [expr {($left - 2 * $half_width - $spacing - $offset) / $pitch}]
-          for {set track $first} {$track <= $first + 6} {incr track} {
-            set center [expr {$offset + $track * $pitch}]
-            set wire_left [expr {$center - $half_width}]
-            set wire_right [expr {$center + $half_width}]
-            if {($wire_right <= $left && $left - $wire_right < $spacing)
-                || ($wire_left >= $right && $wire_left - $right < $spacing)} {
-              set_global_routing_region_adjustment \
-                [list [expr {$wire_left / double($dbu)}] $bottom [expr {$wire_right / double($dbu)}] $top] \
-                -layer TopMetal1 -adjustment 0.1
-              incr strap_regions
-            }
-          }
-        }
-      }
-    }
-  }
-  utl::info FLW 166 "$strap_regions TopMetal1 tracks beside partition straps taken from global routing"
-
   # nets replaced
   # Incremental global routing takes a net again only when its pins have moved, so each shorted
   # net is replaced by a new one of the same name on the same pins. Its old wire goes first, so
@@ -121,8 +62,9 @@ if {[llength $shorts]} {
     utl::error FLW 164 "signal shorts to a supply remain: $remaining"
   }
 }
+
 check_antennas -report_file $build/reports/eco_repair_antennas.txt
 check_placement -verbose
 
-report_stage_area 6_2_route
-save_stage 6_2_route
+report_stage_area 6_2_reroute
+save_stage 6_2_reroute
