@@ -236,9 +236,10 @@ handoff: $(BAND)/6_final.gds $(BAND)/abstract/trk_band.lef $(TOP)/6_final.gds $(
 picture-top: $(TOP)/4_place.odb flow/trk_top/picture.py
 	$(OPENROAD) -python -no_splash flow/trk_top/picture.py --odb $(TOP)/4_place.odb --png runs/trk_top_place.png
 
-# the top after both ECOs, the count store right of the estimator
-picture-count: $(TOP_COUNT)/6_final.odb flow/trk_top/picture.py
-	$(OPENROAD) -python -no_splash flow/trk_top/picture.py --odb $(TOP_COUNT)/6_final.odb --png runs/trk_top_count_place.png
+# the top after both ECOs, the count store right of the estimator (its folder is named here, since
+# TOP_COUNT is set further down)
+picture-count: $(BUILD)/trk_top_count/6_final.odb flow/trk_top/picture.py
+	$(OPENROAD) -python -no_splash flow/trk_top/picture.py --odb $(BUILD)/trk_top_count/6_final.odb --png runs/trk_top_count_place.png
 
 # routed top, drawn like the routed partition
 picture-top-route: $(TOP)/6_final.odb

@@ -337,3 +337,23 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - ``signoff run`` on trk_top and trk_top_eco at commit 586bcf8
      - SIGNOFF OPEN on both, rtl alone open; record check passed
      - trk_top_11_repair
+   * - trk_top
+     - release 1.1 ECO stages on the repaired top, run S
+     - third stage: each net shorted to a supply replaced by a new net on the same pins, so that the incremental router routes it again
+     - ``net10791`` on Metal3 and Metal4, 0 markers; sign-off failed electrical alone (``hold8702`` 305 fF, limit 300 fF), rtl open
+     - trk_top_count_2_eco_stage
+   * - trk_top
+     - release 1.1 ECO stages, runs T and U
+     - T: repair load held to 250 fF with 30% in hand; U: strap tracks obstructed, load held to 300 fF with 15% in hand
+     - T: 357 buffers, detailed route stalled at 19 to 26 TopMetal1 shorts, stopped; U: 0 markers but -4.22 ns after extraction behind drive-1 wire buffers, stopped
+     - trk_top_count_2_eco_stage
+   * - trk_top
+     - release 1.1 ECO stages, run V
+     - strap tracks obstructed, library load limits in the repair; fourth and fifth stages buffer each driver over its limit on the extracted wires
+     - routed with 0 markers; ``hold8702`` (306 fF) buffered; ``signoff run --record``: SIGNOFF OPEN, rtl alone open (tool row), setup +0.057 ns, hold +0.050 ns, port skew 0.385 ns, 462 frozen cells displaced, DRC and LVS clean; ``make count-checks`` passes
+     - trk_top_count_2_eco_stage, trk_top_count_3_signoff
+   * - trk_top
+     - synthesis trial: the estimator's merged registers kept apart
+     - keep attribute on ``pick_a`` and ``operand_b`` of trk_est_rates (in a separate build)
+     - 3,913 flops (3,911 before), ``pick_a[1]`` and ``operand_b[5]`` kept; its layout was stopped in detailed routing at 13 markers after 43 rounds, for lack of time; not in the tree
+     - (this table only)

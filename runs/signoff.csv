@@ -43,20 +43,20 @@ trk_top,timed_endpoints,19447
 trk_top,wire_length_um,2.68405e+06
 trk_top_count,bench_aiding_cycles,39
 trk_top_count,bench_replay_cycles,9230
-trk_top_count,cell_area_um2,697662
+trk_top_count,cell_area_um2,708431
 trk_top_count,core_area_um2,7.90053e+06
 trk_top_count,die_area_um2,8.03129e+06
-trk_top_count,excepted_endpoints,2976
+trk_top_count,excepted_endpoints,3030
 trk_top_count,exceptions,16
-trk_top_count,frozen_cells_displaced,345
-trk_top_count,hold_slack_ns,0.047915
+trk_top_count,frozen_cells_displaced,462
+trk_top_count,hold_slack_ns,0.049561
 trk_top_count,max_delays_ns,48.574
 trk_top_count,period_ns,8.574
-trk_top_count,power_mw,154.727
-trk_top_count,setup_slack_ns,0.127546
-trk_top_count,synth_cells,35617
-trk_top_count,timed_endpoints,22602
-trk_top_count,wire_length_um,3.65337e+06
+trk_top_count,power_mw,157.657
+trk_top_count,setup_slack_ns,0.057124
+trk_top_count,synth_cells,36321
+trk_top_count,timed_endpoints,23051
+trk_top_count,wire_length_um,3.65083e+06
 trk_top_eco,bench_aiding_cycles,39
 trk_top_eco,bench_replay_cycles,9230
 trk_top_eco,cell_area_um2,588419

@@ -3,12 +3,14 @@ Blanked counts at the register port: the top's ECO stage
 
 The top's functional ECO edits the routed top that carries the partition's
 ECO views (build/trk_top_eco/6_final.odb) to the synthesis of the RTL with
-both patches. It runs in two stages, as the frozen top's route and route
-repair do: flow/trk_top/eco_count.tcl edits, places, routes the whole top
-and writes build/trk_top_count/6_2_detail.odb, and
+both patches. It runs in three stages: flow/trk_top/eco_count.tcl edits,
+places, routes the whole top and writes build/trk_top_count/6_2_detail.odb;
 flow/trk_top/eco_count_repair.tcl repairs timing on the extracted wires and
-writes 6_2_route.odb. ``make eco-count`` runs both, the final stage and the
-views. This record keeps what the runs showed.
+writes 6_2_repair.odb, as the frozen top's route repair does; and
+flow/trk_top/eco_count_reroute.tcl routes again any net left shorted to a
+supply and writes 6_2_route.odb. ``make eco-count`` runs them, the final
+stage and the views. This record keeps what the runs showed. Runs A to R
+had the first two stages only.
 
 The edits
 ---------
@@ -256,3 +258,66 @@ changed, 4,452 copied cells; run Q had 4,438).
   remain, so no top after both ECOs was finished, and no sign-off run was
   made on it. A next try would place the repair buffer beside its load in
   the strip, or split the net in the channel.
+
+Runs S to V: the shorted net, the strap tracks and the load limit
+-----------------------------------------------------------------
+
+The three reroutes of run R never routed ``net10791`` globally again. The
+incremental global router takes a dirty net again only when its pins have
+moved, and a disconnected and reconnected pin does not move, so each attempt
+kept the old guide. The guide put the net's whole run down the column
+channel in the gcell column from x = 2,023.2 to 2,030.4 um on TopMetal1,
+which holds the tracks at 2,025.40 and 2,028.68 um. Another net had the same
+guide. A TopMetal1 wire on the track at 2,028.68 um ends 1.62 um from the
+strap at 2,031.12 um, under the layer's 1.64 um spacing, so only one of the
+two tracks can be used beside the partition, while the global router counted
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - S
+     - a third stage replaces each net shorted to a supply by a new net of
+       the same name on the same pins, which the incremental router must
+       route, with the global router's capacity lowered at the tracks beside
+       the straps
+     - ``net10791`` routed on Metal3 and Metal4 (1,101 um), 0 markers;
+       sign-off passed every check but electrical, with ``rtl`` open as a
+       tool row: the frozen hold gate ``hold8702`` drove 305 fF, over the
+       cell's 300 fF
+   * - T
+     - the second stage's repair holds the load to the first stage's
+       250 fF with 30% in hand
+     - 567 nets buffered (357 buffers); the detailed route stalled at 19 to
+       26 TopMetal1 shorts for over 50 rounds and was stopped
+   * - U
+     - an obstruction on each TopMetal1 track within spacing of a
+       partition strap (80 tracks), made at the start of the second stage;
+       the load held to sign-off's 300 fF with 15% in hand
+     - 0 markers and no short; 95 buffers of the smallest size on long
+       wires, whose delay the estimate missed: the final extraction gave
+       -4.22 ns from an aid link's ``return_far`` through three of them
+       (0.88, 1.30 and 1.88 ns); sign-off stopped
+   * - V
+     - the obstructions kept, the load back at the library's limits; a
+       fourth stage extracts the routed wires and lists every driver over
+       its load limit, and a fifth puts a buffer beside each of them
+     - repair route 0 markers and no short, estimate +0.101 ns; one
+       driver over its limit (``hold8702``, 306 fF) buffered, 0 markers;
+       sign-off OPEN with ``rtl`` alone (a tool row), setup +0.057 ns, hold
+       +0.050 ns, 462 frozen cells displaced
+       (runs/trk_top_count_3_signoff.rst)
+
+The strap obstructions stay in the database. The third stage stays as the
+step for a net that still ends shorted to a supply: in run V it found none.
+Its net replacement first ran inside the repair's own session, where the
+detailed route after it ended in a segmentation fault, so it runs in a
+session of its own. The load check cannot share the routing session either:
+extraction leaves wires that the detailed router rejects as non-orthogonal
+(``DRT-1010``), so the fourth stage only extracts and lists, and the fifth
+opens the third stage's database again. ``insert_buffer`` without names
+ended in a segmentation fault while it made up the buffer's name, so the
+stage names the buffer and its net.

@@ -27,7 +27,9 @@ the working build of the repair gave the same layouts, and its sign-off runs
 ones. The top figures come from the top laid out again for the repair, in the
 working build at 12 threads: the flow from synthesis with its timing ECO
 stage, then `signoff run --record` on trk_top and trk_top_eco and the own
-checks (runs/trk_top_11_repair.rst). No clean-checkout `make signoff` of the
+checks (runs/trk_top_11_repair.rst). The top after both ECOs was laid out
+again on the repaired top and signed off the same way
+(runs/trk_top_count_3_signoff.rst). No clean-checkout `make signoff` of the
 repaired top has been run. The Run column names the check or report.
 
 | Target | Limit | Result | Run |
@@ -49,7 +51,7 @@ repaired top has been run. The Run column names the check or report.
 | Coverage | 90% lines and branches | partition 100%; top 98.46% of lines, 97.07% of branches (98.47% and 96.86% after the ECO) | sign-off `coverage` |
 | ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition | tests/eco/compare.py in `make eco-checks` |
 | ECO: placement kept | at least 95% of the partition's instances | 28,004 of 28,166 frozen logical cells (99.43%): 0 moved, 162 removed (98 of them clock-tree load cells), 946 added | release run d2ad445: tests/eco/compare.py and sign-off `frozen` |
-| Sign-off | SIGNOFF PASS at both levels, frozen and after the ECO | SIGNOFF PASS on trk_band and trk_band_eco; SIGNOFF OPEN on trk_top and trk_top_eco, with `rtl` alone open (a tool row in signoff/pending) and every other check passed, the record check included | repair working build, commit 586bcf8 |
+| Sign-off | SIGNOFF PASS at both levels, frozen and after the ECO | SIGNOFF PASS on trk_band and trk_band_eco; SIGNOFF OPEN on trk_top and trk_top_eco, and on trk_top_count (the top after both ECOs), each with `rtl` alone open (a tool row in signoff/pending) and every other check passed | repair working build: commit 586bcf8 for trk_top and trk_top_eco, commit 80b968e for trk_top_count |
 
 ## Release 1.0
 
@@ -115,8 +117,8 @@ extracted routed wires (flow/trk_top/route_eco.tcl), which took setup from
 | trk_band, trk_band_eco | SIGNOFF PASS, figures equal to the recorded ones | repair working build |
 | trk_top | SIGNOFF OPEN, every check passed but `rtl`: setup +0.027 ns, hold +0.051 ns, port skew 0.436 ns, IR 0.117%, DRC and LVS clean | repair working build, `signoff run --record` |
 | trk_top_eco | SIGNOFF OPEN, the same as trk_top; mutants 26 of 30 and 17 of 20 | repair working build, `signoff run --record` |
-| `rtl` of both | tool row in signoff/pending: the check reports the multiplier's 32 operand registers, which depend on a register that synthesis merges with an equal one; tests/rtl_merge/prove.sh proves the pair equal from reset, and `equiv` and `gatesim` pass | runs/trk_top_11_repair.rst |
-| trk_top_count | not finished: the blanked-count ECO stages ran on the new top, and three TopMetal1 shorts to VDD of one repaired net remain after three reroute attempts; no sign-off run | runs/trk_top_count_2_eco_stage.rst, run R |
+| `rtl` of the three tops | tool row in signoff/pending: the check reports the multiplier's 32 operand registers, which depend on a register that synthesis merges with an equal one; tests/rtl_merge/prove.sh proves the pair equal from reset, and `equiv` and `gatesim` pass | runs/trk_top_11_repair.rst |
+| trk_top_count | SIGNOFF OPEN, every check passed but `rtl` (the same tool row): setup +0.057 ns, hold +0.050 ns, port skew 0.385 ns, 462 frozen cells displaced (limit 1,730), DRC and LVS clean | runs/trk_top_count_3_signoff.rst |
 | Own checks | floorplan, scan shift of all five chains, flat timing with its self-test, four-state, monitor, EM, and the ECO comparison pass | repair working build, `make final-checks`, `make eco-checks` |
 
 No ECO script or patch was retired by the new layout: the pulse-blanking
@@ -134,24 +136,24 @@ which touch no satellite-state access register (doc/interface.rst, section
 Blanked counts; doc/plan.rst for why the counts stay out of the memory).
 The change is eco/blank_count.patch, applied after the pulse-blanking patch
 to a copy of the frozen sources, and it lands as a functional ECO of the
-routed top in two scripted stages (flow/trk_top/eco_count.tcl and
-flow/trk_top/eco_count_repair.tcl, `make eco-count`), checked by its own
-sign-off configuration signoff/trk_top_count.toml.
+routed top in five scripted stages (flow/trk_top/eco_count.tcl, then the
+repair, reroute, load and buffer stages in flow/trk_top/eco_count_*.tcl,
+`make eco-count`), checked by its own sign-off configuration
+signoff/trk_top_count.toml.
 
 What stands:
 
 | Item | State | Run |
 |---|---|---|
-| RTL, model and bench | the count reads correctly through the register port against the model in the top bench (`blank`, `blank_poll`); bench 14 of 14, coverage 98.5% of lines and 97.0% of branches, mutants 27 of 30 and 17 of 20, aiding loop 39 cycles, before the repair; the patch is rebased onto the repaired RTL and bench, whose runs it keeps | `make bench-count` (runs/trk_top_count_1_function.rst), also in CI |
+| RTL, model and bench | the count reads correctly through the register port against the model in the top bench (`blank`, `blank_poll`); the patch is rebased onto the repaired RTL and bench, whose runs it keeps: bench 12 runs, coverage 98.52% of lines and 97.22% of branches, mutants 28 of 30 and 17 of 20, aiding loop 39 cycles | sign-off of trk_top_count (runs/trk_top_count_3_signoff.rst); `make bench-count` (runs/trk_top_count_1_function.rst), also in CI |
 | ECO thread count | every ECO stage runs at `ECO_THREADS` (12) whatever `NUM_THREADS` says | runs/eco_threads.rst |
 | Partition ECO repeats | the stage no longer orders by object handle; two rebuilds at `NUM_THREADS` 4 and 8 gave identical hand-off sets; netlist, LEF and SDC equal 1.0's, placement, routing and Liberty do not; SIGNOFF PASS again on trk_band_eco (+0.367 ns, +0.046 ns) and trk_top_eco (+0.030 ns, +0.041 ns) | runs/eco_threads.rst, working build |
 | GDS and SPEF | written without dates, so an identical rebuild gives identical files; the manifest lists any file that still carries one | runs/eco_threads.rst |
 | Top comparison | tests/eco/compare.py reads the top too and its self-test fails on each of nine bad inputs | `make eco-compare-selftest-top` |
-| Top ECO layout, on the top before the repair | routed: the store (704 registers in bit columns) sits in the free rows right of the estimator, nothing new enters the worst paths' cone, 291 frozen cells removed (the register file's old read multiplexer) and 94 resized; the whole top is routed again with the placement kept, then repaired on the extracted wires | runs/trk_top_count_2_eco_stage.rst, run Q; picture runs/trk_top_count_place.png |
-| Top ECO layout, on the repaired top | not finished: the stages ran (842 new registers, the first stage routed with 0 markers, second-stage estimate +0.101 ns), and three TopMetal1 shorts to VDD of one repaired net remain after three reroute attempts | runs/trk_top_count_2_eco_stage.rst, run R |
-| Top after both ECOs, sign-off, on the top before the repair | SIGNOFF PASS trk_top_count, 31 checks: setup +0.128 ns, hold +0.048 ns, port-register skew 0.489 ns (limit 0.5), 345 frozen cells displaced (limit 1,707; 99.0% of the top's 34,153 keep their place), DRC and LVS clean, 154.7 mW; the views after both ECOs in build/handoff_count/ with their manifest | record run in the working build, runs/trk_top_count_3_signoff.rst and runs/signoff.csv |
-| Own checks after both ECOs, on the top before the repair | `make count-checks` passes: floorplan, EM, scan shift of all five chains, flat timing (6 sessions), four-state and monitor simulations, and the top comparison (98.99% of the top's cells keep their place) with its self-test | runs/trk_top_count_3_signoff.rst |
-| Release 1.1 run | not started: the top after both ECOs must first be routed clean on the repaired top, then a clean-checkout `make release` of all five configurations | |
+| Top ECO layout, on the repaired top | routed with 0 markers: the store (704 registers in bit columns) sits in the free rows right of the estimator, nothing new enters the worst paths' cone, the whole top is routed again with the placement kept, then repaired on the extracted wires; TopMetal1 tracks within spacing of a partition strap are obstructed, and one driver over its load limit after extraction gets a buffer | runs/trk_top_count_2_eco_stage.rst, runs R to V; picture runs/trk_top_count_place.png |
+| Top after both ECOs, sign-off, on the repaired top | SIGNOFF OPEN trk_top_count, 30 checks passed and `rtl` open as a tool row: setup +0.057 ns, hold +0.050 ns, port-register skew 0.385 ns (limit 0.5), IR 0.117%, 462 frozen cells displaced (limit 1,730; 98.7% of the top's 34,608 keep their place), DRC and LVS clean, 157.7 mW; the views after both ECOs in build/handoff_count/ with their manifest | record run in the working build, runs/trk_top_count_3_signoff.rst and runs/signoff.csv |
+| Own checks after both ECOs, on the repaired top | `make count-checks` passes: floorplan, EM, scan shift of all five chains, flat timing (setup +0.057 ns, hold +0.018 ns), four-state and monitor simulations, and the top comparison (98.665% of the top's cells keep their place) with its self-test | runs/trk_top_count_3_signoff.rst |
+| Release 1.1 run | not started: a clean-checkout `make release` of all five configurations | |
 
 ## Layout of the repository
 
@@ -182,22 +184,22 @@ lock,design,bench,coverage,mutants` on both levels and on the top after both
 ECOs (with the model's tests on those sources), the partition's synthesis,
 floorplan and global placement with the floorplan check, the top's
 synthesis, and `signoff run --early` on both levels, the four-state and
-loop-monitor checks and the proof of the merged estimator registers. `.ci/run` installs what it needs and calls it; on a
-clean clone of commit 586bcf8 it took 17 minutes at 8 threads.
+loop-monitor checks and the proof of the merged estimator registers.
+`.ci/run` installs what it needs and calls it; on a clean clone of commit
+80b968e it took 19 minutes at 8 threads.
 
 ## Open items
 
-- The `rtl` check of trk_top and trk_top_eco fails on the multiplier's 32
-  operand registers, whose next state depends on `pick_a[1]`, a register
-  that synthesis of the repaired top merges with the equal `operand_b[16]`.
+- The `rtl` check of trk_top, trk_top_eco and trk_top_count fails on the
+  multiplier's 32 operand registers, whose next state depends on
+  `pick_a[1]`, a register that synthesis of the repaired top merges with
+  the equal `operand_b[16]`.
   It stands in signoff/pending as a tool row; tests/rtl_merge/prove.sh
   proves the pair equal from reset (`make rtl-merge-proof`, in CI), and
-  `equiv` and `gatesim` pass. Synthesis could keep both with a keep
-  attribute, at the cost of another layout.
-- The top after both ECOs is not finished on the repaired top: three
-  TopMetal1 shorts to VDD of one repaired net along the column channel
-  remain after three reroute attempts (runs/trk_top_count_2_eco_stage.rst,
-  run R). Its rows stand in signoff/pending.
+  `equiv` and `gatesim` pass. A synthesis trial with a keep attribute on
+  both registers kept them apart (3,913 flops against 3,911); its layout
+  was stopped in detailed routing for lack of time, so the repaired top
+  still merges them (runs/runs.rst).
 - The top's setup slack (+0.027 ns) and port-register skew (0.436 ns against
   0.5 ns) leave little margin. Both come from the clock tree's arrival along
   the 4 mm strip: the satellite store's registers are clocked 0.35 ns ahead
