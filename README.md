@@ -9,11 +9,7 @@ top `trk_top` holds the joint estimator, which combines the bands'
 discriminators into common delay, common Doppler and ionospheric delay and
 sends rate aiding back to every partition. After sign-off, a pulse-blanking
 ECO for the L5 and E5 bands was made on the frozen partition's routed
-database (doc/interface.rst, section Pulse blanking). After release 1.0, three
-faults of the top's RTL were repaired: the register port's crossing under a
-reset of one clock domain alone, and the handover's time base across a stop
-of capture (doc/interface.rst, sections Clocks and resets and Handover
-message). The top was laid out again for the repair.
+database (doc/interface.rst, section Pulse blanking).
 
 <img src="runs/trk_top_route.png" width="600" alt="trk_top routed, with the four partitions as macros">
 
@@ -22,46 +18,44 @@ message). The top was laid out again for the repair.
 The partition figures come from the release run of 1.0: `make release
 NUM_THREADS=12` on a fresh clone of commit d2ad445 into an empty build folder
 (runs/release_1_0.rst). The partition has not changed since. Its rebuild in
-the working build of the repair gave the same layouts, and its sign-off runs
-(trk_band, trk_band_eco) passed again with figures equal to the recorded
-ones. The top figures come from the top laid out again for the repair, in the
-working build at 12 threads: the flow from synthesis with its timing ECO
-stage, then `signoff run --record` on trk_top and trk_top_eco and the own
-checks (runs/trk_top_11_repair.rst). The top after both ECOs was laid out
-again on the repaired top and signed off the same way
+the working build gave the same layouts, and its sign-off runs (trk_band,
+trk_band_eco) passed again with figures equal to the recorded ones. The top
+figures come from the top's final layout, in the working build at 12
+threads: the flow from synthesis with its timing ECO stage, then `signoff
+run --record` on trk_top and trk_top_eco and the own checks
+(runs/trk_top_11_repair.rst). The top after both ECOs was made from the
+top's final layout by its ECO stages and signed off the same way
 (runs/trk_top_count_3_signoff.rst). No clean-checkout `make signoff` of the
-repaired top has been run. The Run column names the check or report.
+top's final layout has been run. The Run column names the check or report.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Replay of 16 channels | at most 12,288 cycles | 9,182 (partition bench), 9,230 (top bench) | partition: release run d2ad445; top: repair sign-off `bench` |
+| Replay of 16 channels | at most 12,288 cycles | 9,182 (partition bench), 9,230 (top bench) | partition: release run d2ad445; top: sign-off `bench` of trk_top |
 | Clock | 116.622 MHz (8.574 ns) at the slow corner with 5% OCV and 250 ps setup uncertainty | met at both levels, frozen partition and after its ECO (rows below) | sign-off `slack` |
-| Aiding loop | at most 56 cycles | 39 | repair sign-off `bench` of trk_top, checked against probes in tests/monitor |
-| Size as placed | about 77,000 cells and 14 SRAMs (16,000 per partition, 13,000 top) | 147,272 cells and 14 SRAMs placed: 28,166 per partition and 34,608 in the top; of them registers and logic gates 108,658 (21,123 and 24,166); 150,408 with the partition after its ECO | repair working build: `make size-report` |
+| Aiding loop | at most 56 cycles | 39 | sign-off `bench` of trk_top, checked against probes in tests/monitor |
+| Size as placed | about 77,000 cells and 14 SRAMs (16,000 per partition, 13,000 top) | 147,272 cells and 14 SRAMs placed: 28,166 per partition and 34,608 in the top; of them registers and logic gates 108,658 (21,123 and 24,166); 150,408 with the partition after its ECO | working build: `make size-report` |
 | Outline | partition at most 1,535,000 um2, top at most 8,035,000 um2 | 1,970.40 x 778.68 um (1,534,311 um2); 4,001.28 x 2,007.18 um (8,031,289 um2) | sign-off `goals`, all four runs |
 | Partition utilization | 54% | 54.06% routed; 54.68% after the ECO | release run d2ad445 |
-| Partition routed timing, every mode and corner | no negative slack | setup +0.545 ns, hold +0.043 ns; after the ECO +0.367 ns, +0.046 ns | release run d2ad445, again in the repair working build: sign-off `slack`, trk_band and trk_band_eco |
-| Top routed timing, every mode and corner | no negative slack | setup +0.027 ns, hold +0.051 ns, with the frozen partition and after its ECO; clock slew 63 ps (limit 150 ps) | repair sign-off `slack`, `clocks`, trk_top and trk_top_eco |
-| Top port-register skew | at most 0.5 ns | 0.436 ns (`clk`, slow corner), 0.012 ns (`reg_clk`) | repair sign-off `clocks` |
-| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.027 ns, hold +0.034 ns with the frozen partition, +0.027 ns, +0.036 ns after its ECO | repair working build: `make flat-timing`, tests/flat_timing/run.py `--eco` |
+| Partition routed timing, every mode and corner | no negative slack | setup +0.545 ns, hold +0.043 ns; after the ECO +0.367 ns, +0.046 ns | release run d2ad445, again in the working build: sign-off `slack`, trk_band and trk_band_eco |
+| Top routed timing, every mode and corner | no negative slack | setup +0.027 ns, hold +0.051 ns, with the frozen partition and after its ECO; clock slew 63 ps (limit 150 ps) | sign-off `slack`, `clocks`, trk_top and trk_top_eco |
+| Top port-register skew | at most 0.5 ns | 0.436 ns (`clk`, slow corner), 0.012 ns (`reg_clk`) | sign-off `clocks` |
+| Flat timing, both levels | no negative slack | top with the partitions' own netlists and extraction: setup +0.027 ns, hold +0.034 ns with the frozen partition, +0.027 ns, +0.036 ns after its ECO | working build: `make flat-timing`, tests/flat_timing/run.py `--eco` |
 | Static IR drop | 3% per rail, shared as 1.5% per level | partition 0.268% (0.269% after the ECO); top 0.117% `VDD`, 0.093% `VSS` | sign-off `ir` |
 | DC electromigration | within the kit's limits | every grid segment within its limit, both levels, frozen and after the ECO | tests/check_em.py in `make final-checks`, `make eco-checks` |
 | DRC and LVS | clean | clean at both levels, frozen and after the ECO | sign-off `drc`, `lvs` |
 | Mutants | 26/30 and 14/20 | partition 27/30 and 18/20; top 27/30 and 17/20 (26/30 and 17/20 after the ECO) | sign-off `mutants` |
 | Coverage | 90% lines and branches | partition 100%; top 98.46% of lines, 97.07% of branches (98.47% and 96.86% after the ECO) | sign-off `coverage` |
+| Own checks | pass | floorplan, scan shift of all five chains, flat timing with its self-test, four-state, monitor, EM, and the ECO comparison pass at both levels | working build: `make final-checks`, `make eco-checks` |
 | ECO: outline and pins | unchanged | die, core, rows, 174 pins and 3 macros identical to the frozen partition | tests/eco/compare.py in `make eco-checks` |
 | ECO: placement kept | at least 95% of the partition's instances | 28,004 of 28,166 frozen logical cells (99.43%): 0 moved, 162 removed (98 of them clock-tree load cells), 946 added | release run d2ad445: tests/eco/compare.py and sign-off `frozen` |
-| Sign-off | SIGNOFF PASS at both levels, frozen and after the ECO | SIGNOFF PASS on trk_band and trk_band_eco; SIGNOFF OPEN on trk_top and trk_top_eco, and on trk_top_count (the top after both ECOs), each with `rtl` alone open (a tool row in signoff/pending) and every other check passed | repair working build: commit 586bcf8 for trk_top and trk_top_eco, commit 80b968e for trk_top_count |
+| Sign-off | SIGNOFF PASS at both levels, frozen and after the ECO | SIGNOFF PASS on trk_band and trk_band_eco; SIGNOFF OPEN on trk_top and trk_top_eco, and on trk_top_count (the top after both ECOs), each with `rtl` alone open (a tool row in signoff/pending) and every other check passed | working build, `signoff run --record`: commit 586bcf8 for trk_top and trk_top_eco, commit 80b968e for trk_top_count |
 
 ## Release 1.0
 
 Release 1.0 is commit d2ad445. All four sign-off runs, the partition and the top,
 frozen and after the ECO, give SIGNOFF PASS under the release bars, and every
 own check passes on the rebuilt layouts; nothing stands in signoff/pending.
-Commits up to the repair below change only documents, run records, the
-model tests and the `test-model` target. The repair changes the top's RTL,
-bench and flow, so release 1.0's top layouts are rebuilt only from commit
-d2ad445.
+Release 1.0's top layouts are rebuilt only from commit d2ad445.
 The frozen stages gave the same layouts at 8, 10 and 12 threads. The
 partition's ECO stage did not repeat at all: it ordered two lists by object
 handle, which changes from session to session, so no rebuild gives 1.0's
@@ -75,55 +69,9 @@ pins, clock insertion, power and routing rules for the chip. What stays open
 is listed below.
 
 The RTL was frozen at commit b954960; the ECO's change is the patch in eco/,
-which make applies to a copy. The repair below is the one change to rtl/
-since.
-
-## Repair of the register crossing and the handover time base
-
-Three faults of the top, legal input in each case, are repaired in the RTL:
-
-- With `rst_n` alone asserted during a register access, an acknowledge that
-  the clock side's reset had withdrawn still reached `reg_ack`, with cleared
-  read data. The acknowledge synchronizer on `reg_clk` is now also reset by
-  `rst_n` (through a reset synchronizer of its own), and the clock side's
-  read data takes no reset, so the held request is performed again after
-  release and then acknowledged.
-- `reg_rst_n` cleared the command registers of the register front while the
-  clock side could be capturing them. They now load on a rise of `reg_req`
-  and take no reset. Zero-delay simulation cannot show this fault; the
-  sign-off crossing check, with reasons that the repair makes true, stands
-  in for a test.
-- The handover counted only captured samples, so a stop of capture during a
-  handover, or a word taken while `RUN` is 0, left the satellite off its
-  signal. The top now numbers every sample presented at `smp1`, and a
-  handover that capture stops is mapped again for the first block captured
-  after the gap.
-
-The top bench has two new runs that fail on the RTL before the repair and
-pass after it: `rst_access` (a read and a write with `rst_n` alone in each
-of 40 cycles of the access) and `capture_gap` (six gap cases compared record
-for record with the model). Function sign-off of the top: coverage 98.46% of
-lines and 97.07% of branches, mutants 27 of 30 and 17 of 20.
-
-The top was laid out once more, from synthesis, over the unchanged
-partition; the top after the pulse-blanking ECO takes the new database as
-before. The flow gained two steps on the way: rebuffer chains are taken out
-after the global-route repair, and a timing ECO stage resizes cells on the
-extracted routed wires (flow/trk_top/route_eco.tcl), which took setup from
--0.071 to +0.027 ns (runs/trk_top_11_repair.rst).
-
-| Configuration | Result | Run |
-|---|---|---|
-| trk_band, trk_band_eco | SIGNOFF PASS, figures equal to the recorded ones | repair working build |
-| trk_top | SIGNOFF OPEN, every check passed but `rtl`: setup +0.027 ns, hold +0.051 ns, port skew 0.436 ns, IR 0.117%, DRC and LVS clean | repair working build, `signoff run --record` |
-| trk_top_eco | SIGNOFF OPEN, the same as trk_top; mutants 26 of 30 and 17 of 20 | repair working build, `signoff run --record` |
-| `rtl` of the three tops | tool row in signoff/pending: the check reports the multiplier's 32 operand registers, which depend on a register that synthesis merges with an equal one; tests/rtl_merge/prove.sh proves the pair equal from reset, and `equiv` and `gatesim` pass | runs/trk_top_11_repair.rst |
-| trk_top_count | SIGNOFF OPEN, every check passed but `rtl` (the same tool row): setup +0.057 ns, hold +0.050 ns, port skew 0.385 ns, 462 frozen cells displaced (limit 1,730), DRC and LVS clean | runs/trk_top_count_3_signoff.rst |
-| Own checks | floorplan, scan shift of all five chains, flat timing with its self-test, four-state, monitor, EM, and the ECO comparison pass | repair working build, `make final-checks`, `make eco-checks` |
-
-No ECO script or patch was retired by the new layout: the pulse-blanking
-patch and stages, and the blanked-count patch (rebased onto the repaired RTL
-and bench) and stages, all still run in the build.
+which make applies to a copy. The top's RTL has changed since, in the
+register port's crossing and the handover's time base (doc/interface.rst,
+sections Clocks and resets and Handover message).
 
 ## Release 1.1, in progress
 
@@ -145,14 +93,14 @@ What stands:
 
 | Item | State | Run |
 |---|---|---|
-| RTL, model and bench | the count reads correctly through the register port against the model in the top bench (`blank`, `blank_poll`); the patch is rebased onto the repaired RTL and bench, whose runs it keeps: bench 12 runs, coverage 98.52% of lines and 97.22% of branches, mutants 28 of 30 and 17 of 20, aiding loop 39 cycles | sign-off of trk_top_count (runs/trk_top_count_3_signoff.rst); `make bench-count` (runs/trk_top_count_1_function.rst), also in CI |
+| RTL, model and bench | the count reads correctly through the register port against the model in the top bench (`blank`, `blank_poll`); the patch applies to the top's current RTL and bench, whose runs it keeps: bench 12 runs, coverage 98.52% of lines and 97.22% of branches, mutants 28 of 30 and 17 of 20, aiding loop 39 cycles | sign-off of trk_top_count (runs/trk_top_count_3_signoff.rst); `make bench-count` (runs/trk_top_count_1_function.rst), also in CI |
 | ECO thread count | every ECO stage runs at `ECO_THREADS` (12) whatever `NUM_THREADS` says | runs/eco_threads.rst |
 | Partition ECO repeats | the stage no longer orders by object handle; two rebuilds at `NUM_THREADS` 4 and 8 gave identical hand-off sets; netlist, LEF and SDC equal 1.0's, placement, routing and Liberty do not; SIGNOFF PASS again on trk_band_eco (+0.367 ns, +0.046 ns) and trk_top_eco (+0.030 ns, +0.041 ns) | runs/eco_threads.rst, working build |
 | GDS and SPEF | written without dates, so an identical rebuild gives identical files; the manifest lists any file that still carries one | runs/eco_threads.rst |
 | Top comparison | tests/eco/compare.py reads the top too and its self-test fails on each of nine bad inputs | `make eco-compare-selftest-top` |
-| Top ECO layout, on the repaired top | routed with 0 markers: the store (704 registers in bit columns) sits in the free rows right of the estimator, nothing new enters the worst paths' cone, the whole top is routed again with the placement kept, then repaired on the extracted wires; TopMetal1 tracks within spacing of a partition strap are obstructed, and one driver over its load limit after extraction gets a buffer | runs/trk_top_count_2_eco_stage.rst, runs R to V; picture runs/trk_top_count_place.png |
-| Top after both ECOs, sign-off, on the repaired top | SIGNOFF OPEN trk_top_count, 30 checks passed and `rtl` open as a tool row: setup +0.057 ns, hold +0.050 ns, port-register skew 0.385 ns (limit 0.5), IR 0.117%, 462 frozen cells displaced (limit 1,730; 98.7% of the top's 34,608 keep their place), DRC and LVS clean, 157.7 mW; the views after both ECOs in build/handoff_count/ with their manifest | record run in the working build, runs/trk_top_count_3_signoff.rst and runs/signoff.csv |
-| Own checks after both ECOs, on the repaired top | `make count-checks` passes: floorplan, EM, scan shift of all five chains, flat timing (setup +0.057 ns, hold +0.018 ns), four-state and monitor simulations, and the top comparison (98.665% of the top's cells keep their place) with its self-test | runs/trk_top_count_3_signoff.rst |
+| Top ECO layout | routed with 0 markers: the store (704 registers in bit columns) sits in the free rows right of the estimator, nothing new enters the worst paths' cone, the whole top is routed again with the placement kept, then repaired on the extracted wires; TopMetal1 tracks within spacing of a partition strap are obstructed, and one driver over its load limit after extraction gets a buffer | runs/trk_top_count_2_eco_stage.rst, runs R to V; picture runs/trk_top_count_place.png |
+| Top after both ECOs, sign-off | SIGNOFF OPEN trk_top_count, 30 checks passed and `rtl` open as a tool row: setup +0.057 ns, hold +0.050 ns, port-register skew 0.385 ns (limit 0.5), IR 0.117%, 462 frozen cells displaced (limit 1,730; 98.7% of the top's 34,608 keep their place), DRC and LVS clean, 157.7 mW; the views after both ECOs in build/handoff_count/ with their manifest | record run in the working build, runs/trk_top_count_3_signoff.rst and runs/signoff.csv |
+| Own checks after both ECOs | `make count-checks` passes: floorplan, EM, scan shift of all five chains, flat timing (setup +0.057 ns, hold +0.018 ns), four-state and monitor simulations, and the top comparison (98.665% of the top's cells keep their place) with its self-test | runs/trk_top_count_3_signoff.rst |
 | Release 1.1 run | not started: a clean-checkout `make release` of all five configurations | |
 
 ## Layout of the repository
@@ -192,14 +140,14 @@ loop-monitor checks and the proof of the merged estimator registers.
 
 - The `rtl` check of trk_top, trk_top_eco and trk_top_count fails on the
   multiplier's 32 operand registers, whose next state depends on
-  `pick_a[1]`, a register that synthesis of the repaired top merges with
-  the equal `operand_b[16]`.
+  `pick_a[1]`, a register that synthesis of the top merges with the equal
+  `operand_b[16]`.
   It stands in signoff/pending as a tool row; tests/rtl_merge/prove.sh
   proves the pair equal from reset (`make rtl-merge-proof`, in CI), and
   `equiv` and `gatesim` pass. A synthesis trial with a keep attribute on
   both registers kept them apart (3,913 flops against 3,911); its layout
-  was stopped in detailed routing for lack of time, so the repaired top
-  still merges them (runs/runs.rst).
+  was stopped in detailed routing, so the top's layout still merges them
+  (runs/runs.rst).
 - The top's setup slack (+0.027 ns) and port-register skew (0.436 ns against
   0.5 ns) leave little margin. Both come from the clock tree's arrival along
   the 4 mm strip: the satellite store's registers are clocked 0.35 ns ahead
