@@ -357,3 +357,8 @@ uncertainty. Times are wall-clock at 8 threads, with other jobs on the machine.
      - keep attribute on ``pick_a`` and ``operand_b`` of trk_est_rates (in a separate build)
      - 3,913 flops (3,911 before), ``pick_a[1]`` and ``operand_b[5]`` kept; its layout was stopped in detailed routing at 13 markers after 43 rounds, for lack of time; not in the tree
      - (this table only)
+   * - trk_top
+     - second trial of the kept registers, laid out (separate build, 12 threads)
+     - keep attribute on ``pick_a`` and ``operand_b``; route stage capped at 20 rounds; repair stage routes the nets named by the route's markers again
+     - ``rtl`` passes on the placed netlist (213 s); route after the antenna diodes stalled on five nets across band 1, rerouted clean by the repair stage; timing ECO estimate -0.049 ns (``scan_in[2]`` into ``u_band1``, mean register arrival 4.67 ns against band 1's clock pin at 1.52 ns), its route stalled at 10 markers; stopped, not adopted
+     - trk_top_12_kept_registers

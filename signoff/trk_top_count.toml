@@ -13,7 +13,7 @@ gds = "build/trk_top_count/6_final.gds"
 [frozen]
 start = "build/trk_top_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the top is placed in the chip as laid out for the repair of its register crossing and handover, and the chip's routing and power meet its pins and outline where they are"
+reason = "the top is placed in the chip as laid out in its final layout, and the chip's routing and power meet its pins and outline where they are"
 
 # At least 95% of the frozen top's 34,608 logical cells keep their place. The figure is the top's
 # placed count in build/trk_top_eco/6_final.odb by flow/common/count_cells.py, fill, decap and

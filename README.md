@@ -144,10 +144,14 @@ loop-monitor checks and the proof of the merged estimator registers.
   `operand_b[16]`.
   It stands in signoff/pending as a tool row; tests/rtl_merge/prove.sh
   proves the pair equal from reset (`make rtl-merge-proof`, in CI), and
-  `equiv` and `gatesim` pass. A synthesis trial with a keep attribute on
-  both registers kept them apart (3,913 flops against 3,911); its layout
-  was stopped in detailed routing, so the top's layout still merges them
-  (runs/runs.rst).
+  `equiv` and `gatesim` pass. With a keep attribute on both registers,
+  synthesis keeps them apart (3,913 flops against 3,911) and `rtl` passes
+  on that placed netlist, but the top's layout from it did not close: its
+  clock tree put the registers' mean arrival 0.43 ns later and band 1's
+  clock pin 0.46 ns earlier than the final layout's, the timing ECO's
+  estimate ended at -0.049 ns, and detailed routing stalled on a few
+  TopMetal1 nets across band 1 (runs/trk_top_12_kept_registers.rst). The
+  top's layout therefore still merges them.
 - The top's setup slack (+0.027 ns) and port-register skew (0.436 ns against
   0.5 ns) leave little margin. Both come from the clock tree's arrival along
   the 4 mm strip: the satellite store's registers are clocked 0.35 ns ahead
