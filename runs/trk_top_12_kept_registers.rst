@@ -93,13 +93,52 @@ markers from round 20 to round 23, and the trial was stopped there.
 
 Timing. The ECO's estimate ends on ``scan_in[2]`` into ``u_band1`` at
 -0.049 ns. Its input budget counts from the mean clock arrival of the top's
-registers, which this tree puts at 4.67 ns, while band 1's clock pin arrives
-at 1.52 ns; on the top's final layout the two are 4.24 ns and 1.98 ns. The
+registers, which that estimate puts at 4.67 ns, while band 1's clock pin
+arrives at 1.52 ns; on the top's final layout the two are 4.24 ns and
+1.98 ns. The
 tree builder took the same partition view (insertion delay 0.402 to
 2.340 ns) in both runs, so the difference comes from the placement, which the
 two added registers change throughout.
 
-What would be tried next: the tree's balance between the partitions' clock
-pins and the top's registers at the tree stage, before any routing, and a
-cap on every detailed route of the top, so that a stalled route leaves its
-nets to the next stage instead of running for an hour.
+Clock arrivals at the slow corner on the extracted wires after the repair
+round (flow/common/clock_report.tcl on this trial's repaired database,
+against the top's final layout), and grouped by the top's modules with the
+same pins and property (``all_registers -clock_pins``,
+``arrival_max_rise``) in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Final layout (ns)
+     - This trial (ns)
+   * - u_band1, u_band2, u_band3, u_band4
+     - 1.983, 1.673, 1.689, 1.951
+     - 1.671, 1.921, 2.131, 1.642
+   * - registers, min / mean / max
+     - 3.863 / 4.241 / 4.715
+     - 3.809 / 4.628 / 5.337
+   * - dump receivers (806 registers), mean
+     - 4.508
+     - 5.013
+   * - estimator (1,226), mean
+     - 4.082
+     - 4.542
+   * - aid links (360), mean
+     - 4.252
+     - 4.262
+
+Every group of the top's registers but the aid links came 0.33 to 0.51 ns
+later (0.39 ns on the mean of all 3,835), band 3's clock pin 0.44 ns later
+and bands 1 and 4 0.31 ns earlier. This is consistent with a tree balanced to the latest
+partition pin plus the partition's insertion delay (final layout: 1.983 +
+2.340 = 4.32 ns against a register mean of 4.24 ns; this trial: 2.131 +
+2.340 = 4.47 ns against 4.63 ns), which was not checked in the tree
+builder's own report. The late register tree and band 1's early pin are what
+the budget of ``scan_in[2]`` misses by.
+
+What would be tried next: at the tree stage, before any routing, bring the
+partitions' clock pins to one arrival (band 3's branch is the late one here)
+so that the register tree is not balanced to the latest of them; and a cap on
+every detailed route of the top, so that a stalled route leaves its nets to
+the next stage instead of running for an hour.

@@ -147,8 +147,8 @@ loop-monitor checks and the proof of the merged estimator registers.
   `equiv` and `gatesim` pass. With a keep attribute on both registers,
   synthesis keeps them apart (3,913 flops against 3,911) and `rtl` passes
   on that placed netlist, but the top's layout from it did not close: its
-  clock tree put the registers' mean arrival 0.43 ns later and band 1's
-  clock pin 0.46 ns earlier than the final layout's, the timing ECO's
+  clock tree put the registers' mean arrival 0.39 ns later and band 1's
+  clock pin 0.31 ns earlier than the final layout's, the timing ECO's
   estimate ended at -0.049 ns, and detailed routing stalled on a few
   TopMetal1 nets across band 1 (runs/trk_top_12_kept_registers.rst). The
   top's layout therefore still merges them.
