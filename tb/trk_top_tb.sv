@@ -2444,8 +2444,9 @@ module trk_top_tb;
       ho_noise = 1'b1;
       check_handover_state = 1'b1;
 
-      // L2C seeded on band 4, word presented with the first sample, so n_h is 0
-      sat = silent_sat(1, handover_word(1, 300, 517, 1234567, 5, 1'b0, 21), 0);
+      // L2C seeded on band 4, word presented with the first sample, so n_h is 0. Its search half
+      // width of 21 chips sets the field's top bit, which moves the mapped position by 16 chips.
+      sat = silent_sat(1, handover_word(1, 300, 517, 1234567, 21, 1'b0, 21), 0);
       use_band(sat, 3, 2, 27'h4A51C3D);
       sat.target_block = 1;
       sats.push_back(sat);
